@@ -1,0 +1,311 @@
+BEV compositor specification
+============================
+
+``bev_compositor`` is the bird's-eye-view compositor of the parking-assist camera ECU. It
+takes four camera lanes, each 1280 x 800 YUV 4:2:2 at 30 frames/s on its own forwarded
+PCLK, and renders one ground-plane image from them. Each lane crosses into the 78 MHz core
+clock through a 16-entry asynchronous FIFO and is averaged 4:1 horizontally into a six-row
+window held in two 512x32 SRAMs. Four homography units, one per output region, step
+projective numerators along each output line and get an exact projection every
+S = 8 / P pixels from P shared reciprocal pipelines. Bilinear samplers read four taps per
+pixel from their own camera's window. Pixels in the four corner seams are weighted by a
+4-bit alpha and flagged for additive write. The result leaves as a 64-bit valid/ready
+stream of two pixels and an address per beat to the frame-store writer.
+
+The block is one flat level on sky130hd with nine ``sky130_sram_2kbyte_1rw1r_32x512_8``
+macros. We keep it flat because the logic is about 40,000 cells, the unit pairs share
+their reciprocal pipeline, and a partition boundary would cut the half-cycle SRAM read
+paths. What is seen at the ports and registers, with the arithmetic to the bit, is in the
+interface note (Interface of bev_compositor). This document gives the structure, the rates,
+the clocking, the floorplan and the budgets behind it.
+
+Units
+-----
+
+Unit q renders its region from camera q only, so every window is read by one sampler.
+P is the top-level parameter ``RECIP_PIPES``. With P = 1, 2 or 4 each pipeline serves a
+fixed group of 4 / P units, and S is a power of two, so the step between exact points is a
+shift. P = 3 would need one request pool over all four units and spans of 3, 3 and 2
+pixels, and is built only if the counts put it nearest the planned size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Clock
+     - Copies
+     - Function
+   * - ``cam_capture``
+     - cam_pclkN
+     - 4
+     - input registers at the pins, line and frame detect, byte pairing, FIFO write
+   * - ``cam_fifo``
+     - both
+     - 4
+     - 16 x 18 bits, storage in the write domain, Gray pointers
+   * - ``decimator``
+     - core
+     - 4
+     - 4:1 horizontal average, {Cr, Y1, Cb, Y0} words, row closing, residency counts
+   * - ``window``
+     - core
+     - 4
+     - two SRAM wrappers, even rows in A and odd rows in B, 3 slots of 160 words
+   * - ``camera_lane``
+     - both
+     - 4
+     - the lane above, with its PCLK clock mux and reset synchronizer
+   * - ``homography``
+     - core
+     - 4
+     - line sequencer, numerator accumulators, request queue, interpolation,
+       residency check, output address
+   * - ``reciprocal``
+     - core
+     - P
+     - u = Nu / W and v = Nv / W by normalisation, seed table, two Newton steps and two
+       products, one request every 3 cycles
+   * - ``sampler``
+     - core
+     - 4
+     - tap addresses, window reads, tap registers, horizontal then vertical lerp
+   * - ``seam_blend``
+     - core
+     - 4
+     - corner and block lookup, alpha fetch, weight multiply
+   * - ``unit_regs``
+     - core
+     - 4
+     - programmed and active copies, commit, unit frame control, counters
+   * - ``render_unit``
+     - core
+     - 4
+     - the four modules above for one unit
+   * - ``alpha_store``
+     - core
+     - 1
+     - alpha SRAM, one read slot per unit in every 4 cycles, register access
+   * - ``out_arbiter``
+     - core
+     - 1
+     - four 4-beat queues, round robin, seam clear marking, registered output slice
+   * - ``apb_bridge``
+     - apb_clk and core
+     - 1
+     - APB3 slave, level request and acknowledge into the core
+   * - ``reg_bus``
+     - core
+     - 1
+     - pipelined register bus from the bridge to every slice
+   * - ``global_regs``
+     - core
+     - 1
+     - block registers, lane counters, interrupt
+   * - ``frame_sync``
+     - core
+     - 1
+     - frame timer, frame counter, ``cam_fsyncN``
+
+Cells stay out of the RTL proper behind wrappers: ``sram_512x32``, ``clock_gate``
+(``sky130_fd_sc_hd__sdlclkp_4`` with SCE on ``scan_en``), ``clock_mux``
+(``sky130_fd_sc_hd__mux2_2``), ``sync_2ff`` and ``reset_sync``.
+
+Rates
+-----
+
+- Camera: 1280 pixels of 2 bytes a line at one byte per PCLK. Byte pairs are written to the
+  FIFO at PCLK / 2, 37.1 MHz at most, and drained at up to 78 MHz. The decimator pads a
+  short row at one word a cycle, at most 160 cycles, which fits in the 256 PCLK cycles of
+  horizontal blanking that the lane needs, so the FIFO never fills.
+- Window: a row is 320 decimated pixels in 160 words. Row r is in SRAM r mod 2, slot
+  (r div 2) mod 3, so five complete rows are readable while the sixth slot fills.
+- Unit: one pixel every two cycles in a burst. A line of L pixels needs L / S + 1 exact
+  points, because the next line starts on a new point. The accumulators step one pixel a
+  cycle, so they run ahead of the output into the next line with up to three requests
+  queued.
+- Reciprocal: one request every 3 cycles. Its 4 / P units need (4 / P)(L / S + 1) points in
+  2L cycles, which is 1/4 + 2 / (P L) requests a cycle against 1/3 available. At P = 2 this
+  holds for L of 12 or more, so the specification sets 16 pixels as the shortest line that
+  keeps the full rate (lengths are multiples of 8). At P = 1 it needs L of 24 or more, and
+  at P = 4 of 6 or more.
+- Sampler: rows v and v + 1 are in different SRAMs, and the words u div 2 and u div 2 + 1
+  take the two cycles of a pixel. Port 1 of both SRAMs is busy every cycle of a burst, and
+  port 0 takes only the decimator's writes.
+- Seams: a corner is 128 x 128 pixels in 4 x 4 blocks, 1,024 alphas of 4 bits, 128 words.
+  A unit needs at most one alpha word per beat, every 4 cycles, which its slot on port 1
+  of the alpha SRAM gives.
+- Output: four units at one pixel per two cycles give two pixels a cycle, one beat a cycle.
+  The stream has no spare bandwidth in a full burst, so the workload runs with the sink
+  always ready and other tests apply back-pressure.
+
+Frames and seams
+----------------
+
+A unit starts at its camera's frame start and walks its lines in the order that keeps
+source rows rising (rows for the front and rear regions, columns for the side ones), which
+the host sets by the origin, the line order bit and the coefficients. The frame number is
+taken from the block's frame counter at the unit's frame start. Every beat of a seam is
+additive, and the out_arbiter marks the first seam beat of each corner in each frame
+number with the clear flag. Because it compares full 16-bit frame numbers and forgets them
+at reset, a skipped frame or a core reset can never add a new frame onto an old one. The
+clear is correct while each camera starts frame n between the block's frame syncs n and
+n + 1, which the block's own frame sync to the deserializers arranges.
+
+Chroma is carried once per beat, for the first pixel. A frame store with chroma per pixel
+writes it to both pixels, for row and column pairs alike, so the seam sum is the same for
+front and side units.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Sinks
+   * - core_clk
+     - 12.82 ns (78 MHz)
+     - chip PLL, pin on the west edge at the height of S23
+     - about 9,000 flops, 18 SRAM clock pins
+   * - cam_pclk0 .. 3
+     - 13.468 ns (74.25 MHz) at most, 45 to 55% duty
+     - deserializer, pin in its lane group
+     - about 350 flops each
+   * - apb_clk
+     - 20 ns (50 MHz)
+     - host MCU
+     - about 150 flops
+
+The three clock families are asynchronous to each other. Setup uncertainty is 3% of each
+period rounded up to the picosecond (0.385, 0.405 and 0.6 ns, and 1.5 ns for the 50 ns
+test clock), hold uncertainty 0.05 ns. The capture side uses rising PCLK edges only.
+
+The modes are ``func`` and ``shift``. In ``shift``, core_clk is the single test clock at
+20 MHz, and ``test_mode`` switches a ``clock_mux`` at the root of each cam_pclk tree and of
+the apb_clk tree over to it. Scan is full, with eight chains stitched by location and a
+lockup latch wherever a chain passes from one clock tree to another. No chain ends on a
+synchronizer's first stage.
+
+Resets are asserted asynchronously and released through a ``reset_sync`` in each domain,
+and bypassed to the pin while ``test_mode`` is high. Where a reset's copy reaches logic that
+keeps running (the far side of the host bridge, and the core side of a lane in soft reset),
+it is synchronized on assertion too and acts as a synchronous clear, so that the running
+side never samples flops while they clear. The host bridge uses a level request and
+acknowledge for the same reason: a request that falls because its side was reset starts
+nothing on the other side. The minimum lengths in the interface note follow from the
+slowest clock each reset must clear. The apb_clk side of core_rst_n needs two apb_clk
+edges to assert and one to clear (60 ns), and the core must still be held when it does,
+so 200 ns leaves a factor of three.
+
+Floorplan
+---------
+
+The outline is a rectangle of 1.6:1 with the long side west. Utilization counts standard
+cells (taps included, fill and decap excluded) and macros over the core less the PLL
+keep-out, and must be 45%. With nine SRAMs of 683.1 x 416.54 um (2.561 mm2) and an
+estimated 0.69 mm2 of cells after scan and repair, the core less the keep-out must hold
+7.22 mm2. For a core of width W and height 1.6 W less a keep-out of (1.6 W / 5)^2, that is
+1.4976 W^2 = 7.22 mm2, so W is about 2,200 um and the height about 3,520 um. The outline is
+fixed at RTL freeze from the measured cell area by the same formula. Coordinates below are
+in um from the south-west corner of the core at this size.
+
+- PLL keep-out: 0 to 704 in x and y, a fifth of the west edge, with placement and routing
+  blocked on every layer and no grid.
+- Window rows, row k for camera k, north to south: row 0 with its top at 3,450, the sampler
+  channel S01 (350 um), row 1, the write channel W12 (200 um), row 2, the channel S23
+  (350 um), row 3 with its bottom at about 884. Each row has A at x 100 to 783 and B at
+  x 843 to 1,526, with a 60 um gap between them.
+- Rows 0 and 2 are mirrored (MX), so their read data faces down, and rows 1 and 3 face up
+  in R0. S01 holds units 0 and 1, their samplers and reciprocal pipeline 0, and S23 the same
+  for units 2 and 3. The tap registers sit along the macro edges of their channel.
+- Write ports face W0 (north of row 0), W12 (rows 1 and 2) and W3 (south of row 3, above the
+  keep-out). Each decimator sits at the west end of its write channel, by its lane.
+- Lane pins and capture flops sit on the west edge at their write channel: lane 0 near the
+  north corner, lanes 1 and 2 at W12, lane 3 just above the keep-out.
+- East column (x 1,526 to the east edge): the reciprocal pipelines spill east from S01 and
+  S23, the output arbiter and its pins are at the centre of the east edge, and the register
+  bus root with the bridge's core side is in the middle of the column. Only the apb_clk
+  side of the bridge is in the north-east corner, by the APB pins.
+- The alpha SRAM (R0) and its slot logic are in the south band east of the keep-out. Its
+  requests and returns are pipelined across the die.
+- Signals route on met1 to met4, between the macros through the channels and the A/B gap.
+  The grid is met4 (vertical) and met5 (horizontal) straps with met1 rails, with a met5
+  macro grid over each SRAM's met4 supply pins and supply pins on met5 at the west and east
+  edges. IR drop is judged with the feed at those pins.
+
+Static drop. The estimate is about 115 mW at 1.8 V: nine SRAMs at 4.3 mW of Liberty power
+plus the 4 mW each that the limits add (75 mW), and about 40 mW of logic. That is 64 mA
+over 7.7 mm2, or 8.3 mA/mm2 on average. A met5 strap of width w at pitch p, fed from both
+ends of a core of width 2.2 mm with a sheet resistance of 0.0285 ohm, drops
+8.3e-3 x p x 2.2^2 x 0.0285 / (8 w) = 1.4e-4 (p / w) volts at its centre. For p / w = 60
+that is 9 mV of the 54 mV budget (3% of 1.8 V), which leaves the rest for met4, the vias
+and the rails. The SRAM power is concentrated in the west half, so the flow's drop map at
+sign-off decides.
+
+Clock tree. The core_clk pin is at mid-height of the west edge, beside S23 and clear of the
+lane groups, so the farthest core sink (the east end of S01) is about 3.8 mm away. Large
+clock buffers every 1 to 2 mm (0.35 to 0.45 ns a mm at ss) and about four cell levels
+(1.2 to 1.7 ns) give 2.5 to 3.4 ns, inside the 3.5 ns target. Each cam_pclk tree is local
+to its lane, so its insertion stays well under 3.0 ns and near the data paths.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - How it closes
+   * - core cycle at ss
+     - 12.82 ns less 0.385 uncertainty and 5% derate, about 11.8 ns of logic
+     - scan flops cost about 0.18 ns a path
+   * - SRAM read to first register
+     - 6.41 ns half cycle less 0.58 clock-to-dout (0.53 typical, 10% derate), 0.385 and
+       setup, about 5.3 ns for wire and skew
+     - register at the macro edge, no logic in between
+   * - numerator accumulator
+     - one cycle, a 32-bit add and select
+     - a prefix adder from synthesis, never a ripple chain
+   * - reciprocal
+     - 3-cycle initiation interval, fixed latency
+     - shared multipliers, one Newton step a stage, wide products over two stages
+   * - camera capture
+     - data minus PCLK arrival at the capture flops between about -1.1 and +1.5 ns, spread
+       within 0.8 ns per lane at ss and ff
+     - input flops next to the pins, small local tree
+   * - pin to readable row
+     - 11 core cycles (141 ns) at most
+     - per-stage count below, asserted by the testbench
+   * - skew
+     - core 0.7 ns with SRAM clock pins, PCLK 0.5 ns per domain
+     - project scripts measure
+   * - insertion delay
+     - core 3.5 ns, PCLK 3.0 ns at ss
+     - project scripts measure
+   * - static IR drop
+     - 3% per rail (54 mV) with 4 mW per SRAM on top of its Liberty power
+     - strap pitch from the drop
+   * - throughput
+     - every unit at one pixel per two cycles
+     - testbench prints ``FIGURE unit_cycles_per_pixel``
+
+The camera window follows from the pin timing. Data is valid from 2.2 ns before to 1.2 ns
+after the PCLK edge, so with d the data arrival minus the clock arrival at a capture flop,
+setup needs d below 2.2 less setup (0.1 ns) and the 0.405 ns uncertainty, and hold needs
+d above the hold time (about 0.05 ns) plus 0.05 ns less 1.2 ns.
+
+Hazards
+-------
+
+- The SRAM Liberty sets a 0.04 ns transition limit on its inputs that no cell meets. The
+  flow repairs against a run-time copy without it, and the pins are listed as macro pins
+  held to the SDC's own limit.
+- The SRAM LEF has no antenna values, so its input pins get them in a run-time copy of the
+  LEF.
+- Synthesis must not merge equal registers across lanes or units, because they sit
+  millimetres apart.
+- The kit ships a typical Liberty only for the SRAM, so every SRAM figure in timing and
+  power is an estimate, timed with a 10% derate.
