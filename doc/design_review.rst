@@ -1,0 +1,157 @@
+Design review
+=============
+
+The plan was reviewed before design work in three passes that had only the requirements,
+the plan and the limits, each looking for one kind of fault: ordinary operation, limits and
+mode changes, and the budgets. A second reading of the plan and the requirements later
+added four cases (rows 12 to 15). Each row gives the failing case as it was shown, its
+severity, the fix now in the specification, and the test or run that covers it. A run
+named ``test=NAME`` is a run of the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - A line of L pixels needs L / S + 1 exact points. With fixed slots of one request
+       every 4 cycles, L = 256 and P = 2 take 520 cycles a line, 2.03 cycles a pixel.
+     - high
+     - The reciprocal takes one request every 3 cycles, round robin from queues of up to
+       three per unit, and the accumulators run ahead into the next line. Demand is
+       1/4 + 2 / (P L) against 1/3 (specification, Rates).
+     - ``test=workload`` prints ``FIGURE unit_cycles_per_pixel``, held to at most 2.0 by the
+       limits
+   * - 2
+     - After one write, a core reset alone cleared only the core side of the toggle
+       handshake, so the core saw a new request and repeated the held write, and the next
+       access completed at once with stale data.
+     - high
+     - A copy of core_rst_n in the apb_clk domain clears the request side and its held
+       address and data, and APB accesses get PSLVERR until it is released. The handshake
+       is a level request and acknowledge (row 14).
+     - ``test=resets``: a write, a core reset alone, an access in the first APB cycle
+       after release, then one 6 cycles later
+   * - 3
+     - u = 319.5 read word 160, in the next slot. v = 799.5 waited for row 800, which never
+       comes. A span from W = -0.5 to W = 3.5 interpolated a wrong coordinate.
+     - high
+     - A +1 tap past column 319 or row 799 is clamped to that edge, and every pixel of a
+       span with W <= 0 at either end is a fill pixel (interface, Sampling and Projection).
+     - ``test=edges``: last column and row, horizon spans and outside pixels against the
+       model
+   * - 4
+     - The two units of a corner reach one block at unrelated times, so an alpha change
+       between them sums two weights past 16/16 (235 from both cameras gave 381).
+     - medium
+     - An alpha write is taken only while both units of its corner have active enable 0,
+       and is refused with PSLVERR otherwise.
+     - ``test=seams``: a write refused while a unit of its corner runs (map unchanged);
+       ``test=registers``: refused, then taken once both are disabled
+   * - 5
+     - Nine coefficient writes take about 1.6 us, and a frame start in between gives a unit
+       a mixed matrix for a whole frame.
+     - medium
+     - Each unit has programmed and active copies. A commit bit loads the active copy at
+       the next frame start and clears when taken.
+     - ``test=edges``: commits swept across a frame start in steps, each frame checked
+       against the old or the new copy whole
+   * - 6
+     - The beats carried no frame marker, so a writer could not tell when to clear a seam,
+       and a clear between two units' first beats lost one camera's half of the blend.
+     - medium
+     - Replaced by row 12: each seam beat carries a clear flag, set on the first seam beat
+       of its corner in each frame number.
+     - ``test=seams`` at the largest allowed camera offset, with the testbench as the
+       writer
+   * - 7
+     - A PCLK that stops mid-row leaves the row never complete and the unit stalled for
+       good. A line of 1,272 pixels never completes its row.
+     - medium
+     - A row closes at the end of HSYNC or at word 159. Short lines are padded with the
+       fill value and long ones cut, both counted. A lane soft reset ends its unit's frame
+       and clears its queue. A unit frame still running at the next frame sync is ended,
+       counted and reported by irq.
+     - ``test=edges``: short, long, full and stopped lines and lane soft resets in
+       mid-frame; ``test=registers``: overrun at the frame sync
+   * - 8
+     - The plan allowed only P = 1, 2 and 4, but the requirements accept one to four, and
+       P = 3 closes the rates.
+     - medium
+     - P = 1, 2 and 4 use fixed groups of 4 / P units. P = 3 needs one request pool and a
+       constant 1/3 step, and is built only if the counts put it nearest the planned size.
+     - run record of the first synthesis, with the counts at P = 1, 2 and 4
+   * - 9
+     - The unit table summed to 56,100 cells, not 39,000, and the outline came out at
+       48.8% utilization.
+     - high
+     - The units were estimated again and the outline derived from the estimate
+       (specification, Floorplan). It is derived again at RTL freeze from the measured
+       cell area.
+     - run record of the first synthesis; the outline at RTL freeze
+   * - 10
+     - The size bar of 76,000 cells lets the netlist hold 114,000 cells, and the 4 mW per
+       SRAM comes on top of the Liberty's own power.
+     - high, not changed
+     - The bar guards against runaway synthesis at twice the estimate. The planned size is
+       held by setting P from the measured counts. The added SRAM power makes the drop
+       check stricter, never easier.
+     - run record of the first synthesis; README target table
+   * - 11
+     - From a core_clk pin beside the keep-out, the farthest core sinks are 4.8 mm away,
+       and 2.2 ns of wire with 1.7 ns of cells give 3.9 ns of insertion, over 3.5 ns.
+     - medium
+     - The core_clk pin is at the height of S23 on the west edge, and the register bus root
+       with the bridge's core side is in the middle of the east column, so the farthest
+       sink is about 3.8 mm away.
+     - the project's clock report on the routed database at ss and ff (not yet run)
+   * - 12
+     - With a one-bit frame parity, a unit disabled for frame 11 and enabled again for
+       frame 12 writes a seam with the parity of frame 10, so the writer adds frame 12
+       onto frame 10 and a luma of 200 becomes about 400. A core reset restarts the
+       counter with the same effect.
+     - high
+     - The parity is replaced by an explicit clear flag, set after arbitration on each
+       corner's first seam beat of every frame, found by comparing full 16-bit frame
+       numbers. The kept numbers are invalid after reset.
+     - ``test=seams`` and ``test=resets``: the clear flag of every seam beat against the
+       testbench's own frame numbers per corner, forgotten at each core reset. A run that
+       disables a unit for a frame between two seam frames is not in the testbench yet.
+   * - 13
+     - Two full-colour pixels, six flags and a 16-bit address need 70 bits, so a pair must
+       share chroma. Undefined sharing gives 192 instead of 128 for a side unit's column
+       pair in a 4:2:2 store.
+     - medium
+     - The beat layout has one Cb and Cr per pair, of its first pixel, and the writer
+       writes them to both addressed pixels, for row and column pairs alike (interface,
+       Output stream).
+     - ``test=seams`` and ``test=workload``, beats checked field by field against the
+       model
+   * - 14
+     - A reset of one side, asserted asynchronously, clears the flops that the running
+       side samples, each after its own delay, so the register bus could take a live
+       strobe with a partly cleared address.
+     - high
+     - Where the receiving logic keeps running, the reset's copy is synchronized on
+       assertion too and acts as a synchronous clear. The bridge uses a level request and
+       acknowledge, so a request that falls in a reset starts nothing.
+     - ``test=edges``: apb_rst_n swept over each cycle of an APB write; ``test=resets``:
+       200 ns resets alone and together swept over an APB write and a FIFO transfer;
+       ``test=reset_random``: random start states
+   * - 15
+     - A unit whose camera has stopped never sees a frame start, so its committed disable is
+       never taken and every alpha write to its corners is refused until core_rst_n.
+     - medium
+     - A committed disable also takes effect at the block's frame sync, after any running
+       unit frame has been ended, and its commit bit clears then.
+     - ``test=registers``: a stopped camera, a committed disable taken at the frame sync,
+       and an alpha write to its corners taken after it
+
+Checked and found to hold: the half-cycle SRAM read (about 5.1 to 5.3 ns left), a prefix
+adder for the accumulator, the camera capture window with a scan flop's hold at ss, the
+pin-to-readable count against 11 cycles, the port budgets, the static drop with met5 fed
+from both edges, and the pin count of 218.

@@ -1,0 +1,191 @@
+// Output queues, round-robin arbiter and seam clear marking.
+module out_arbiter (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic [3:0]   unit_clear,
+  input  logic [3:0]   in_valid,
+  input  logic [255:0] in_beat,
+  input  logic [63:0]  in_frame,
+  output logic [3:0]   beat_taken,
+  output logic         out_valid,
+  output logic [63:0]  out_data,
+  input  logic         out_ready
+);
+
+  // Unit q pushes a beat and its frame number with in_valid[q]. A beat that finds its queue
+  // empty can move into the output register in the cycle of its push, which keeps the credit
+  // loop of the unit at 16 cycles. beat_taken[q] is high in the cycle in which a beat of queue q
+  // moves into the output register, and it depends on in_valid and out_ready in that cycle.
+  // The sampler's credits keep a push off a full queue. unit_clear[q] empties queue q and drops
+  // its push in every cycle that it is high, and a beat of that unit already in the output
+  // register still leaves. The grant goes round robin over the units with a beat, starting
+  // after the unit granted last.
+
+  localparam int ENTRY_BITS = 74;       // frame, corner, fill1, fill0, beat bits 53:0
+
+  // QUEUES
+  logic [3:0]            push;
+  logic [3:0]            pop;
+  logic [3:0]            request;
+  logic [1:0]            write_ptr [4];
+  logic [1:0]            read_ptr [4];
+  logic [2:0]            count [4];
+  logic [ENTRY_BITS-1:0] head [4];
+
+  for (genvar q = 0; q < 4; q++) begin : g_queue
+    logic [ENTRY_BITS-1:0] entry_in;
+    logic [ENTRY_BITS-1:0] stored;
+    logic [3:0]            write_slot;
+
+    assign push[q] = in_valid[q] & ~unit_clear[q];
+    assign request[q] = ((count[q] != 3'd0) | in_valid[q]) & ~unit_clear[q];
+    assign entry_in = {in_frame[16*q +: 16], in_beat[64*q+59 +: 2], in_beat[64*q+55 +: 2],
+                       in_beat[64*q +: 54]};
+    assign write_slot = {4{push[q]}} & (4'd1 << write_ptr[q]);
+
+    for (genvar i = 0; i < 4; i++) begin : g_entry
+      logic                  entry_clk;
+      logic [ENTRY_BITS-1:0] value;
+
+      clock_gate u_cg_entry (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .enable  (write_slot[i]),
+        .scan_en (scan_en),
+        .gclk    (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        value <= entry_in;
+      end
+    end
+
+    assign stored = read_ptr[q][1] ? (read_ptr[q][0] ? g_entry[3].value : g_entry[2].value)
+                                   : (read_ptr[q][0] ? g_entry[1].value : g_entry[0].value);
+
+    // A beat that leaves in the cycle of its push is also written, and both pointers advance.
+    assign head[q] = (count[q] == 3'd0) ? entry_in : stored;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        write_ptr[q] <= 2'd0;
+        read_ptr[q] <= 2'd0;
+        count[q] <= 3'd0;
+      end else if (unit_clear[q]) begin
+        write_ptr[q] <= 2'd0;
+        read_ptr[q] <= 2'd0;
+        count[q] <= 3'd0;
+      end else begin
+        write_ptr[q] <= write_ptr[q] + {1'b0, push[q]};
+        read_ptr[q] <= read_ptr[q] + {1'b0, pop[q]};
+        count[q] <= count[q] + {2'd0, push[q]} - {2'd0, pop[q]};
+      end
+    end
+  end
+
+  // SEAM CLEAR
+  // Each queue head is compared with the kept frame number of its corner before the grant,
+  // so only a select follows the round robin.
+  logic [3:0]  kept_valid;
+  logic [15:0] kept_frame [4];
+  logic [3:0]  head_clear;
+
+  for (genvar q = 0; q < 4; q++) begin : g_clear
+    logic [15:0] frame;
+    logic [1:0]  corner;
+    logic        seam;
+
+    assign frame = head[q][73:58];
+    assign corner = head[q][57:56];
+    assign seam = head[q][53];
+    assign head_clear[q] = seam & (~kept_valid[corner] | (kept_frame[corner] != frame));
+  end
+
+  // ROUND ROBIN
+  logic [1:0] last;
+  logic [1:0] chosen;
+  logic       any_request;
+  logic [3:0] grant;
+  logic       load;
+
+  // The one-hot grant is formed apart from the chosen index, which fans out to the beat select,
+  // so that beat_taken stays a short path back to the samplers.
+  logic [3:0] rotated;
+  logic [3:0] rotated_grant;
+
+  assign rotated = {request, request} >> (3'd1 + {1'b0, last});
+  assign rotated_grant = rotated & ~(rotated - 4'd1);
+  assign grant = {rotated_grant, rotated_grant} >> (3'd3 - {1'b0, last});
+
+  always_comb begin
+    chosen = last;
+    any_request = 1'b0;
+    for (int k = 1; k <= 4; k++) begin
+      if (!any_request && request[2'(last + k)]) begin
+        chosen = 2'(last + k);
+        any_request = 1'b1;
+      end
+    end
+  end
+
+  assign load = ~out_valid | out_ready;
+  assign pop = {4{load}} & grant;
+  assign beat_taken = pop;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last <= 2'd0;
+    end else if (load & any_request) begin
+      last <= chosen;
+    end
+  end
+
+  logic [ENTRY_BITS-1:0] selected;
+  logic [15:0]           selected_frame;
+  logic [1:0]            selected_corner;
+  logic                  selected_seam;
+
+  assign selected = head[chosen];
+  assign selected_frame = selected[73:58];
+  assign selected_corner = selected[57:56];
+  assign selected_seam = selected[53];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      kept_valid <= 4'd0;
+    end else if (load & any_request & selected_seam) begin
+      kept_valid[selected_corner] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load & any_request & selected_seam) begin
+      kept_frame[selected_corner] <= selected_frame;
+    end
+  end
+
+  // OUTPUT REGISTER
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      out_data <= 64'd0;
+    end else if (load) begin
+      out_valid <= any_request;
+      if (any_request) begin
+        out_data <= {3'd0, selected_corner, chosen, selected[55:54], head_clear[chosen], selected[53:0]};
+      end
+    end
+  end
+
+  // CHECKS
+  always @(posedge clk) begin
+    if (rst_n) begin
+      for (int q = 0; q < 4; q++) begin
+        assert (!(push[q] & (count[q] == 3'd4)));
+      end
+      assert (grant == ({4{any_request}} & (4'd1 << chosen)));
+    end
+  end
+
+endmodule
