@@ -182,7 +182,9 @@ module four_state_tb;
   // SEQUENCE
   // After reset the frame timer and every frame sync are started, an alpha word is written and
   // read back, and unit 0 is given one line of 8 pixels that all fall outside its camera, so
-  // that it sends fill beats without waiting for camera rows.
+  // that it sends fill beats without waiting for camera rows. The line lies at (200, 200),
+  // clear of every corner, because the alpha map holds no defined value after reset. The frame
+  // period is long enough that no frame sync ends the unit frame before its beats leave.
   integer pulse;
 
   initial begin
@@ -191,13 +193,13 @@ module four_state_tb;
     apb_rst_n  = 1'b1;
     #400.0;
     apb_access(1'b0, 12'h000, 32'h0);
-    apb_access(1'b1, 12'h008, 32'd64);
+    apb_access(1'b1, 12'h008, 32'd20000);
     apb_access(1'b1, 12'h00C, 32'd4);
     apb_access(1'b1, 12'h018, 32'h0001_0000);
     apb_access(1'b1, 12'h004, 32'h0000_00F1);
     apb_access(1'b1, 12'h800, 32'h1234_5678);
     apb_access(1'b0, 12'h800, 32'h0);
-    apb_access(1'b1, 12'h104, 32'h0000_0000);
+    apb_access(1'b1, 12'h104, 32'h00C8_00C8);
     apb_access(1'b1, 12'h108, 32'h0001_0008);
     apb_access(1'b1, 12'h10C, 32'hFF00_0000);
     apb_access(1'b1, 12'h110, 32'h0000_0000);

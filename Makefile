@@ -1,0 +1,42 @@
+# bev_compositor: tests, flow, sign-off and hand-off views
+
+SHELL  := /bin/bash
+export TMPDIR := /tmp
+
+CONFIG := signoff/bev_compositor.toml
+OUT    := build/signoff
+
+.PHONY: test ci ci-flow signoff handoff model-test function four-state early floorplan-check clean
+
+# TESTS
+# The test command of the README: the model, the bench with its mutants, and the four-state run.
+test:
+	scripts/run_tests.sh model-test function four-state
+
+model-test:
+	python3 -m pytest -q model
+
+function:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(OUT)/function
+
+four-state:
+	scripts/four_state.sh
+
+# CI
+# The flow through global placement, its checks, and the early sign-off run on that database.
+ci: test ci-flow
+
+ci-flow:
+	scripts/run_tests.sh ci-gpl early
+
+early: gpl
+	signoff run $(CONFIG) --early $(RESULTS)/3_3_place_gp.odb --out $(OUT)/early
+
+# SIGN-OFF
+signoff: final
+	signoff run $(CONFIG) --out $(OUT)/bev_compositor
+
+include flow/Makefile.flow
+
+clean:
+	rm -rf build/flow build/signoff
