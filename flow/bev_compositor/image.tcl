@@ -1,0 +1,19 @@
+read_db $::env(IMAGE_DB)
+
+# PLACEMENT VIEW
+# Cells, macros, pins and blockages, without the supply grid and wires.
+gui::show {
+  gui::fit
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Nets/*" visible true
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Shape Types/*" visible true
+  gui::set_display_controls "Shape Types/Routing/*" visible false
+  gui::set_display_controls "Blockages/*" visible true
+  gui::set_display_controls "Misc/Instances/*" visible false
+  gui::set_display_controls "Misc/Scale bar" visible true
+  save_image -resolution 2.5 $::env(IMAGE_FILE)
+} false

@@ -1,0 +1,285 @@
+set project [file normalize [file join [file dirname [info script]] ..]]
+if { ![info exists ::env(PLACED_DB)] } {
+  puts "FAIL: PLACED_DB names no database"
+  exit 1
+}
+set failures 0
+proc fail { message } {
+  puts "FAIL: $message"
+  incr ::failures
+}
+
+# FLOW SETTINGS
+set settings [dict create]
+set config [open $project/flow/config.mk]
+foreach line [split [read $config] "\n"] {
+  if { [regexp {^export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value] } {
+    dict set settings $name $value
+  }
+}
+close $config
+foreach {name allowed} {MIN_ROUTING_LAYER met1 MAX_ROUTING_LAYER met4 MIN_CLK_ROUTING_LAYER {met1 met2 met3 met4}} {
+  if { ![dict exists $settings $name] } {
+    fail "flow/config.mk does not set $name"
+  } elseif { [dict get $settings $name] ni $allowed } {
+    fail "$name is [dict get $settings $name], not [join $allowed { or }]"
+  }
+}
+
+read_db $::env(PLACED_DB)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+proc um { value } {
+  return [expr { $value / double($::dbu) }]
+}
+
+set top_signal_level [[$tech findLayer met4] getRoutingLevel]
+if { [$block getMaxRoutingLayer] != $top_signal_level } {
+  fail "the database routes signals up to routing level [$block getMaxRoutingLayer], not met4"
+}
+if { [$block getMinRoutingLayer] != [[$tech findLayer met1] getRoutingLevel] } {
+  fail "the database routes signals from routing level [$block getMinRoutingLayer], not met1"
+}
+
+# PLL KEEP-OUT
+set keepout [expr { round([um [$die yMax]] / 5.0 * $dbu) }]
+proc in_keepout { box } {
+  return [expr { [$box xMin] < $::keepout && [$box yMin] < $::keepout }]
+}
+proc covers_keepout { box } {
+  return [expr { [$box xMin] <= [[$::block getDieArea] xMin] && [$box yMin] <= [[$::block getDieArea] yMin]
+    && [$box xMax] >= $::keepout && [$box yMax] >= $::keepout }]
+}
+
+set placement_blocked 0
+foreach blockage [$block getBlockages] {
+  if { ![$blockage isSoft] && [covers_keepout [$blockage getBBox]] } {
+    set placement_blocked 1
+  }
+}
+if { !$placement_blocked } {
+  fail "no hard placement blockage covers the keep-out"
+}
+foreach layer [$tech getLayers] {
+  if { [$layer getType] != "ROUTING" } {
+    continue
+  }
+  set covered 0
+  foreach obstruction [$block getObstructions] {
+    if { [[$obstruction getBBox] getTechLayer] == $layer && [covers_keepout [$obstruction getBBox]] } {
+      set covered 1
+    }
+  }
+  if { !$covered } {
+    fail "no routing obstruction covers the keep-out on [$layer getName]"
+  }
+}
+foreach row [$block getRows] {
+  if { [in_keepout [$row getBBox]] } {
+    fail "row [$row getName] reaches into the keep-out"
+  }
+}
+foreach inst [$block getInsts] {
+  if { [$inst isPlaced] && [in_keepout [$inst getBBox]] } {
+    fail "instance [$inst getName] lies in the keep-out"
+  }
+}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    foreach shape [$wire getShapes] {
+      if { [in_keepout $shape] } {
+        fail "net [$net getName] has a wire in the keep-out"
+        break
+      }
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if { [in_keepout $box] } {
+        fail "supply net [$net getName] has a wire in the keep-out"
+        break
+      }
+    }
+  }
+}
+
+# SRAM ROWS AND ORIENTATION
+set sram sky130_sram_2kbyte_1rw1r_32x512_8
+set macro_area 0
+set window [dict create]
+set alpha {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] != $sram } {
+    continue
+  }
+  set box [$inst getBBox]
+  set macro_area [expr { $macro_area + [$box getDX] * double([$box getDY]) }]
+  set name [$inst getName]
+  if { [regexp {^u_lane([0-3])\..*u_ram_([ab])\.} $name -> lane bank] } {
+    dict set window $lane $bank $inst
+    set expected [expr { $lane % 2 == 0 ? "MX" : "R0" }]
+  } elseif { [regexp {^u_alpha_store\.} $name] } {
+    set alpha $inst
+    set expected R0
+  } else {
+    fail "SRAM $name belongs to no window or alpha store"
+    continue
+  }
+  if { [$inst getOrient] != $expected } {
+    fail "SRAM $name is in [$inst getOrient], not $expected"
+  }
+  if { [$inst getPlacementStatus] ni {FIRM LOCKED COVER} } {
+    fail "SRAM $name is [$inst getPlacementStatus], not fixed"
+  }
+}
+foreach lane {0 1 2 3} {
+  foreach bank {a b} {
+    if { ![dict exists $window $lane $bank] } {
+      fail "lane $lane has no window SRAM $bank"
+    }
+  }
+}
+if { $alpha == {} } {
+  fail "the alpha store has no SRAM"
+}
+if { [dict size $window] != 4 || $alpha == {} } {
+  puts "FAIL: $failures check(s) failed"
+  exit 1
+}
+foreach lane {0 1 2 3} {
+  set box_a [[dict get $window $lane a] getBBox]
+  set box_b [[dict get $window $lane b] getBBox]
+  if { [$box_a xMax] >= [$box_b xMin] || [$box_a yMin] != [$box_b yMin] } {
+    fail "lane $lane window SRAMs are not one row with A west of B"
+  }
+  if { $lane > 0 } {
+    set above [[dict get $window [expr { $lane - 1 }] a] getBBox]
+    if { [$box_a yMax] >= [$above yMin] } {
+      fail "window row $lane is not south of row [expr { $lane - 1 }]"
+    }
+  }
+}
+set alpha_box [$alpha getBBox]
+if { [$alpha_box xMin] < $keepout || [$alpha_box yMax] > [[[dict get $window 3 a] getBBox] yMin] } {
+  fail "the alpha SRAM is not in the south band east of the keep-out"
+}
+
+# PINS
+proc row_box { lane } {
+  return [[dict get $::window $lane a] getBBox]
+}
+set w12_middle [expr { ([[row_box 1] yMin] + [[row_box 2] yMax]) / 2 }]
+set s23_low [[row_box 3] yMax]
+set s23_high [[row_box 2] yMin]
+set spans [dict create]
+dict set spans 0 [list west [[row_box 0] yMax] [$core yMax]]
+dict set spans 1 [list west $w12_middle [[row_box 1] yMin]]
+dict set spans 2 [list west [[row_box 2] yMax] $w12_middle]
+dict set spans 3 [list west $keepout [[row_box 3] yMin]]
+set stream_half [expr { [$die yMax] / 10 }]
+proc expected_span { name } {
+  if { [regexp {^cam_(pclk|data|hsync|vsync|fsync)([0-3])} $name -> kind lane] } {
+    return [dict get $::spans $lane]
+  }
+  switch -regexp -- $name {
+    {^(core_clk|core_rst_n)$} { return [list west $::s23_low $::s23_high] }
+    {^out_} {
+      set middle [expr { [$::die yMax] / 2 }]
+      return [list east [expr { $middle - $::stream_half }] [expr { $middle + $::stream_half }]]
+    }
+    {^(apb_|irq$)} { return [list north [expr { [$::die xMax] / 2 }] [$::die xMax]] }
+    {^(test_mode|scan_)} { return [list south $::keepout [$::die xMax]] }
+  }
+  return {}
+}
+
+set pin_count 0
+foreach bterm [$block getBTerms] {
+  if { [[$bterm getNet] getSigType] in {POWER GROUND} } {
+    continue
+  }
+  incr pin_count
+  set name [$bterm getName]
+  set span [expected_span $name]
+  if { $span == {} } {
+    fail "pin $name belongs to no pin group"
+    continue
+  }
+  lassign $span side low high
+  set pins [$bterm getBPins]
+  if { [llength $pins] == 0 } {
+    fail "pin $name is not placed"
+    continue
+  }
+  foreach bpin $pins {
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if { $layer ni {met2 met3} } {
+        fail "pin $name is on $layer, not met2 or met3"
+      }
+      set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+      switch $side {
+        west  { set on_side [expr { [$box xMin] <= [$die xMin] }]; set along $y }
+        east  { set on_side [expr { [$box xMax] >= [$die xMax] }]; set along $y }
+        south { set on_side [expr { [$box yMin] <= [$die yMin] }]; set along $x }
+        north { set on_side [expr { [$box yMax] >= [$die yMax] }]; set along $x }
+      }
+      if { !$on_side } {
+        fail "pin $name is not on the $side edge"
+      } elseif { $along < $low || $along > $high } {
+        fail "pin $name at [um $along] um lies outside its span [um $low] to [um $high] um on the $side edge"
+      }
+    }
+  }
+}
+if { $pin_count != 218 } {
+  fail "the block has $pin_count signal pins, not 218"
+}
+
+# SIGNALS ON MET1 TO MET4
+foreach net [$block getNets] {
+  if { [$net getSigType] in {POWER GROUND} } {
+    continue
+  }
+  set wire [$net getWire]
+  if { $wire == "NULL" } {
+    continue
+  }
+  foreach shape [$wire getShapes] {
+    if { ![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_signal_level } {
+      fail "net [$net getName] has a wire on [[$shape getTechLayer] getName]"
+      break
+    }
+  }
+}
+
+# UTILIZATION
+# Cells with taps, without fill and decap, plus the macros, over the core less the keep-out.
+set cell_area 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] || [$master getType] == "CORE_SPACER" || [regexp {__(fill|decap)} [$master getName]] } {
+    continue
+  }
+  set cell_area [expr { $cell_area + [$master getWidth] * double([$master getHeight]) }]
+}
+set overlap_x [expr { max(0, min($keepout, [$core xMax]) - [$core xMin]) }]
+set overlap_y [expr { max(0, min($keepout, [$core yMax]) - [$core yMin]) }]
+set free_area [expr { [$core dx] * double([$core dy]) - $overlap_x * double($overlap_y) }]
+set utilization [expr { 100.0 * ($cell_area + $macro_area) / $free_area }]
+puts [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core less keep-out %.0f um2)" $utilization \
+  [expr { $cell_area / $dbu / $dbu }] [expr { $macro_area / $dbu / $dbu }] [expr { $free_area / $dbu / $dbu }]]
+if { abs($utilization - 45.0) > 2.0 } {
+  fail [format "utilization is %.1f%%, not within 45 +- 2%%" $utilization]
+}
+
+if { $failures > 0 } {
+  puts "FAIL: $failures check(s) failed"
+  exit 1
+}
+puts "PASS: floorplan, keep-out, SRAM rows, pins, layers and utilization"
