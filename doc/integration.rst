@@ -9,8 +9,8 @@ floorplan and clocking.
 Hand-off views
 --------------
 
-``make handoff`` writes the views below into ``build/handoff/`` from the routed database
-of the last full run. None of them is committed.
+The views below are written from the routed database. The block has not been routed yet,
+so none of them exists so far, and none of them is committed.
 
 .. list-table::
    :header-rows: 1

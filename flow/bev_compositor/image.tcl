@@ -1,4 +1,5 @@
 read_db $::env(IMAGE_DB)
+set resolution [expr { [info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 2.5 }]
 
 # PLACEMENT VIEW
 # Cells, macros, pins and blockages, without the supply grid and wires.
@@ -15,5 +16,5 @@ gui::show {
   gui::set_display_controls "Blockages/*" visible true
   gui::set_display_controls "Misc/Instances/*" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
-  save_image -resolution 2.5 $::env(IMAGE_FILE)
+  save_image -resolution $resolution $::env(IMAGE_FILE)
 } false

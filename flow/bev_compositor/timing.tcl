@@ -11,7 +11,7 @@ group_path -name io -from [all_inputs -no_clocks]
 group_path -name io -to [all_outputs]
 
 set summary [open $::env(REPORTS_DIR)/timing_$::env(TIMING_STAGE).txt w]
-foreach scene {slow fast} delay {max min} check {setup hold} {
+foreach {scene delay check} {slow max setup slow min hold fast min hold} {
   foreach group {core_clk cam_pclk0 cam_pclk1 cam_pclk2 cam_pclk3 apb_clk io all} {
     set group_args [expr { $group == "all" ? {} : [list -path_group $group] }]
     set paths [find_timing_paths {*}$group_args -path_delay $delay -scenes $scene \

@@ -1,0 +1,33 @@
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - 1, first synthesis
+     - 5657a11
+     - synthesis at P = 1, 2 and 4
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 0.647 mm2 of cells at P = 1
+   * - 2, placement
+     - 87b6f4c
+     - detailed placement
+     - +0.620 (ports), +1.695 (core)
+     - 0
+     - +0.049
+     - not routed
+     - not run
+     - 1.033 mm2 of cells, 44.1%
