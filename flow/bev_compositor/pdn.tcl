@@ -8,9 +8,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # The feed is on met5 at the west and east edges, so the horizontal met5 straps carry the
-# block's current to the middle. With I = 65 mA (about 40 mW of logic and 9 x 8.3 mW of SRAM),
-# a 2,200 um span fed at both ends and straps of width w at pitch p over the 3,520 um height,
-# the drop at the middle is I * 2200 * 0.0285 ohm/sq * p / (8 * 3520 * w), or 0.15 mV * p / w.
+# block's current to the middle. With an estimated I = 65 mA (40 mW of logic, 9 x 8.3 mW of SRAM),
+# a span W fed at both ends and straps of width w at pitch p over the height H, the drop at the
+# middle is I * W * 0.0285 ohm/sq * p / (8 * H * w), or 0.15 mV * p / w for an outline of 1.6:1.
 # At 1.6 um every 54.4 um that is 5 mV of the 54 mV (3% of 1.8 V) for each rail. The met4
 # straps only feed the met1 rails, which lose microvolts over 109 um, so they stand far apart
 # to leave met4 to signals.
