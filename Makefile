@@ -17,7 +17,7 @@ model-test:
 	python3 -m pytest -q model
 
 function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(OUT)/function
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(OUT)/function
 
 four-state:
 	scripts/four_state.sh

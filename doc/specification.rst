@@ -211,6 +211,14 @@ estimated 0.69 mm2 of cells after scan and repair, the core less the keep-out mu
 fixed at RTL freeze from the measured cell area by the same formula. Coordinates below are
 in um from the south-west corner of the core at this size.
 
+The first placement (run 2) measured 1.03 mm2 of cells with taps after scan and repair, so
+the same formula gives a core of about 2,310 um, and the flow now uses a die of
+2,350 x 3,760 um, which placed at 44.1%. The flow derives every coordinate below from the
+die size and the macro size, so the rows keep their order and channel heights on the
+larger die. Two changes came from global routing: the write channel W0 above row 0 is
+110 um high, and soft blockages keep the placer out of the A/B gaps, whose mouths
+overflowed when filled with logic.
+
 - PLL keep-out: 0 to 704 in x and y, a fifth of the west edge, with placement and routing
   blocked on every layer and no grid.
 - Window rows, row k for camera k, north to south: row 0 with its top at 3,450, the sampler

@@ -31,3 +31,12 @@ Runs
      - not routed
      - not run
      - 1.033 mm2 of cells, 44.1%
+   * - 3, clock tree
+     - 87b6f4c
+     - clock tree, repair
+     - -0.151 (core), -0.111 (ports)
+     - -0.262
+     - -1.419 (ss), -0.259 (ff), camera inputs
+     - not routed
+     - not run
+     - 

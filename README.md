@@ -31,6 +31,7 @@ Figures come from the RTL of commit 5657a11 and the flow of commit 87b6f4c. "Run
 | camera capture spread | 0.8 ns per lane at ss and ff | not measured: no clock tree yet | |
 | static IR drop | 3% per rail, 4 mW per SRAM added | not measured: not routed | |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | `make test` |
+| coverage | 90% of lines and branches | 99.7% of lines, 99.1% of branches | `make test` |
 
 ## Build and test
 
@@ -39,7 +40,7 @@ The test command is
     make test
 
 It runs the reference model's checks, the sign-off command's function checks (lock,
-design, bench and mutants), and the four-state run, and ends with one count line. CI
+design, bench, mutants and coverage), and the four-state run, and ends with one count line. CI
 (`.ci/run`) installs what it uses, runs `make test`, then `make ci-flow`: synthesis,
 floorplan and global placement with their checks (unconstrained endpoints, constraints
 that match nothing, illegal macros, unconnected supplies, and `scripts/check_floorplan.tcl`
