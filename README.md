@@ -31,6 +31,7 @@ Figures come from the RTL of commit 5657a11 and the flow of commit 87b6f4c. "Run
 | camera capture spread | 0.8 ns per lane at ss and ff | not measured: no clock tree yet | |
 | static IR drop | 3% per rail, 4 mW per SRAM added | not measured: not routed | |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | `make test` |
+| scan | full scan, 8 chains stitched by location | 13,979 flops in 8 chains (1,743 to 1,748), 5 lockup latches, shift flush passes | `scripts/scan_shift.sh` on run 2 |
 | coverage | 90% of lines and branches | 99.7% of lines, 99.1% of branches | `make test` |
 
 ## Build and test
