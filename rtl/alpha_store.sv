@@ -146,6 +146,7 @@ module alpha_store (
 
   sram_512x32 u_ram (
     .clk    (clk),
+    .scan_en(scan_en),
     .cs0    (do_read | do_write),
     .we0    (do_write),
     .wmask0 (4'hF),

@@ -117,6 +117,7 @@ module camera_lane (
   // ROW WINDOW
   window u_window (
     .clk       (core_clk),
+    .scan_en   (scan_en),
     .wr_en     (win_we),
     .wr_bank   (win_bank),
     .wr_addr   (win_addr),

@@ -1,6 +1,8 @@
-// 512 x 32 SRAM with one read-write and one read port.
+// 512 x 32 SRAM with one read-write and one read port. Both ports are deselected while
+// scan_en is high, so that a scan shift neither writes nor reads the macro.
 module sram_512x32 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        cs0,
   input  logic        we0,
   input  logic [3:0]  wmask0,
@@ -14,14 +16,14 @@ module sram_512x32 (
 
   sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
     .clk0   (clk),
-    .csb0   (~cs0),
+    .csb0   (~(cs0 & ~scan_en)),
     .web0   (~we0),
     .wmask0 (wmask0),
     .addr0  (addr0),
     .din0   (din0),
     .dout0  (dout0),
     .clk1   (clk),
-    .csb1   (~cs1),
+    .csb1   (~(cs1 & ~scan_en)),
     .addr1  (addr1),
     .dout1  (dout1)
   );

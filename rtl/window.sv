@@ -1,6 +1,7 @@
 // Six-row camera window in two SRAMs, even rows in A and odd rows in B.
 module window (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        wr_en,
   input  logic        wr_bank,
   input  logic [8:0]  wr_addr,
@@ -31,6 +32,7 @@ module window (
 
   sram_512x32 u_ram_a (
     .clk    (clk),
+    .scan_en(scan_en),
     .cs0    (write_a),
     .we0    (1'b1),
     .wmask0 (4'hF),
@@ -44,6 +46,7 @@ module window (
 
   sram_512x32 u_ram_b (
     .clk    (clk),
+    .scan_en(scan_en),
     .cs0    (write_b),
     .we0    (1'b1),
     .wmask0 (4'hF),

@@ -17,7 +17,7 @@ proc buffer_load_groups { net loads group_size master_name prefix } {
     set buffer [odb::dbInst_create $block $master $name]
     $buffer setLocation [expr { $sum_x / [llength $group] }] [expr { $sum_y / [llength $group] }]
     $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block "${name}_net"]
     [$buffer findITerm X] connect $output
     foreach iterm $group {
       $iterm connect $output
