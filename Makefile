@@ -33,8 +33,12 @@ early: gpl
 	signoff run $(CONFIG) --early $(RESULTS)/3_3_place_gp.odb --out $(OUT)/early
 
 # SIGN-OFF
+# The whole sign-off run, then the project's own checks on the same block. Both always run.
 signoff: final
-	signoff run $(CONFIG) --out $(OUT)/bev_compositor
+	@status=0; \
+	signoff run $(CONFIG) --out $(OUT)/bev_compositor || status=1; \
+	scripts/own_checks.sh || status=1; \
+	exit $$status
 
 include flow/Makefile.flow
 

@@ -594,6 +594,45 @@ Requests that meet
    * - IRQ_STATUS clear and event in one cycle
      - the bit stays set
 
+Scan
+----
+
+Scan is full. Every flop except the lockup latches is a scan flop in one of eight chains,
+stitched by location after placement, from ``scan_in[k]`` to ``scan_out[k]``. A chain
+passes from one clock tree to another through a lockup latch, and no chain ends on a
+synchronizer's first stage. Before scan insertion ``scan_out`` is tied to 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Shift
+     - Capture
+     - Functional use
+   * - ``test_mode``
+     - 1
+     - 1
+     - 0
+   * - ``scan_en``
+     - 1
+     - 0
+     - 0
+   * - ``core_clk``
+     - test clock, 20 MHz at most
+     - test clock
+     - core clock
+   * - ``core_rst_n``, ``apb_rst_n``
+     - held high
+     - as the pattern sets
+     - resets
+
+With ``test_mode`` high, the clock mux at the root of each cam_pclk tree and of the apb_clk
+tree selects core_clk, the reset synchronizers pass their pin straight through, and a lane
+soft reset no longer reaches its PCLK domain. With ``scan_en`` high, every clock gate is open and both ports of every
+SRAM are deselected, so a shift leaves the window and alpha contents as they were. The
+tester drives ``scan_in`` and samples ``scan_out`` with 40% of the 50 ns cycle on each side.
+The chain lengths of the current layout are in the run records.
+
 Resets
 ------
 

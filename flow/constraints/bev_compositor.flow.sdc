@@ -76,6 +76,12 @@ set shift_inputs [get_ports {cam_data* cam_hsync* cam_vsync* apb_psel apb_penabl
 set_input_delay {*}$core_outside -add_delay -min 0.000 $shift_inputs
 set_output_delay {*}$core_outside -add_delay -min 0.000 $apb_outputs
 
+# Through the test muxes, the camera and host ports would also be timed from their own clocks to
+# core_clk, with one core period as the crossing bound. No such path exists in either sign-off
+# mode, and the bound would leave the camera inputs no room for the hold delay that shift needs.
+set_false_path -setup -from $shift_inputs -to [get_clocks core_clk]
+set_false_path -setup -from [get_clocks core_clk] -to $apb_outputs
+
 # RESETS
 
 # Both resets are asserted asynchronously and released through a synchronizer in each domain.
