@@ -64,18 +64,20 @@ export BUFFER_PORTS_ARGS      = -buffer_cell sky130_fd_sc_hd__buf_4
 
 # CLOCK TREE
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL            = $(BLOCK_DIR)/setup.tcl
+export PRE_CTS_TCL            = $(BLOCK_DIR)/clock_trunk.tcl
 export POST_CTS_TCL           = $(BLOCK_DIR)/clock.tcl
-export CTS_BUF_DISTANCE       = 600
-export CTS_CLUSTER_SIZE       = 30
-export CTS_CLUSTER_DIAMETER   = 100
+# The tree's non-default rule on its root nets left global routing with gcells of 200 tracks
+# of demand at the macro edges.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 600 \
+                                -sink_clustering_size 30 -sink_clustering_max_diameter 100 -apply_ndr none
 export HOLD_SLACK_MARGIN      = 0.15
 export SETUP_SLACK_MARGIN     = 0.0
 
 # ROUTING
 export MIN_CLK_ROUTING_LAYER = met3
 export PRE_GLOBAL_ROUTE_TCL  = $(BLOCK_DIR)/route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/antenna.tcl
 export SKIP_INCREMENTAL_REPAIR = 0
 
 # FINISHING
-export USE_FILL = 0
+export USE_FILL = 1

@@ -1,4 +1,5 @@
-set limits {                      ;# skew and insertion delay in ns
+# Skew and insertion delay in ns
+set limits {
     core_clk  {0.70 3.50}
     cam_pclk0 {0.50 3.00}
     cam_pclk1 {0.50 3.00}
