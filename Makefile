@@ -6,7 +6,7 @@ export TMPDIR := /tmp
 CONFIG := signoff/bev_compositor.toml
 OUT    := build/signoff
 
-.PHONY: test ci ci-flow signoff handoff model-test function four-state early floorplan-check clean
+.PHONY: test ci ci-flow signoff bad-inputs handoff model-test function four-state early floorplan-check clean
 
 # TESTS
 # The test command of the README: the model, the bench with its mutants, and the four-state run.
@@ -39,6 +39,10 @@ signoff: final
 	signoff run $(CONFIG) --out $(OUT)/bev_compositor || status=1; \
 	scripts/own_checks.sh || status=1; \
 	exit $$status
+
+# Each own check run once on a bad input made from the clock-tree database, which it must fail.
+bad-inputs: cts
+	scripts/bad_inputs.sh
 
 include flow/Makefile.flow
 
