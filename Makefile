@@ -6,7 +6,7 @@ export TMPDIR := /tmp
 CONFIG := signoff/bev_compositor.toml
 OUT    := build/signoff
 
-.PHONY: test ci ci-flow signoff bad-inputs handoff model-test function four-state early floorplan-check clean
+.PHONY: test ci ci-flow signoff bad-inputs mutant-proofs handoff model-test function four-state early floorplan-check clean
 
 # TESTS
 # The test command of the README: the model, the bench with its mutants, and the four-state run.
@@ -21,6 +21,10 @@ function:
 
 four-state:
 	scripts/four_state.sh
+
+# The two mutants that the bench cannot kill, each proved equal to the design by k-induction.
+mutant-proofs:
+	tests/formal/prove_mutants.sh
 
 # CI
 # The flow through global placement, its checks, and the early sign-off run on that database.

@@ -88,7 +88,8 @@
       "+test=registers",
       "+test=resets",
       "+test=reset_random +seed=11 +verilator+rand+reset+2",
-      "+test=reset_random +seed=11 +verilator+rand+reset+2 +verilator+seed+2"
+      "+test=reset_random +seed=11 +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

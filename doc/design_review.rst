@@ -119,8 +119,10 @@ named ``test=NAME`` is a run of the top-level testbench.
        corner's first seam beat of every frame, found by comparing full 16-bit frame
        numbers. The kept numbers are invalid after reset.
      - ``test=seams`` and ``test=resets``: the clear flag of every seam beat against the
-       testbench's own frame numbers per corner, forgotten at each core reset. A run that
-       disables a unit for a frame between two seam frames is not in the testbench yet.
+       testbench's own frame numbers per corner, forgotten at each core reset. In
+       ``test=seams`` both units of corner 0 are disabled for one frame, at its frame sync,
+       while the host rewrites that corner's map, and are enabled again for the next, so
+       the corner's first seam beat after the gap must carry the clear.
    * - 13
      - Two full-colour pixels, six flags and a 16-bit address need 70 bits, so a pair must
        share chroma. Undefined sharing gives 192 instead of 128 for a side unit's column

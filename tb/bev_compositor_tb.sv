@@ -8,7 +8,6 @@ module bev_compositor_tb;
   localparam real APB_PERIOD = 20.0;
   localparam real APB_PHASE = 3.3;
   localparam real APB_DRIVE = 2.0;
-  localparam real CAM_DRIVE = 2.5;      // after the rising PCLK edge, so inside the 1.2 ns hold and 2.2 ns setup window
   localparam real RESET_NS = 200.0;     // minimum length of core_rst_n and apb_rst_n
   localparam real READABLE_NS = 141.0;  // pin to readable row
   localparam int BLANK = 256;
@@ -61,6 +60,7 @@ module bev_compositor_tb;
   logic apb_clk = 1'b0;
   logic cam_pclk [4];
   bit pclk_run [4] = '{1'b1, 1'b1, 1'b1, 1'b1};
+  logic test_mode = 1'b0;
   longint cycle = 0;
 
   // phase and duty cycle per lane
@@ -91,8 +91,11 @@ module bev_compositor_tb;
     end
   end
 
+  // In test mode the design takes every clock from core_clk. The apb_clk and cam_pclk pins then
+  // follow core_clk, so that the host and the lanes are driven in step with it.
   initial begin
     #(APB_PHASE);
+    if (test_mode) forever @(core_clk) apb_clk = core_clk;
     forever begin
       apb_clk = 1'b1;
       #(APB_PERIOD / 2.0);
@@ -101,12 +104,18 @@ module bev_compositor_tb;
     end
   end
 
+  // A stopped PCLK schedules no events, to keep the simulation fast, and restarts on its own grid.
   for (genvar k = 0; k < 4; k++) begin : g_pclk
     initial begin
       cam_pclk[k] = 1'b0;
       #(pclk_phase(k));
+      if (test_mode) forever @(core_clk) cam_pclk[k] = core_clk;
       forever begin
-        if (pclk_run[k]) cam_pclk[k] = 1'b1;
+        if (!pclk_run[k]) begin
+          wait (pclk_run[k]);
+          wait_until(pclk_edge_after(k, $realtime));
+        end
+        cam_pclk[k] = 1'b1;
         #(pclk_high(k));
         cam_pclk[k] = 1'b0;
         #(PCLK_PERIOD - pclk_high(k));
@@ -183,7 +192,7 @@ module bev_compositor_tb;
     .apb_pready(apb_pready),
     .apb_pslverr(apb_pslverr),
     .irq(irq),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_en(1'b0),
     .scan_in(8'h00),
     .scan_out(scan_out)
@@ -594,6 +603,17 @@ module bev_compositor_tb;
     endcase
   endtask
 
+  // Camera pins change at the falling edge, well inside their window around the rising edge. A
+  // separate drive delay would add a simulation time step to every PCLK cycle.
+  task automatic pclk_fall(int lane);
+    case (lane)
+      0: @(negedge cam_pclk[0]);
+      1: @(negedge cam_pclk[1]);
+      2: @(negedge cam_pclk[2]);
+      default: @(negedge cam_pclk[3]);
+    endcase
+  endtask
+
   task automatic note_word159(int lane, int line);
     word159_time[lane] = $realtime;
     word159_line[lane] = line;
@@ -602,26 +622,26 @@ module bev_compositor_tb;
 
   task automatic send_vsync(int lane);
     pclk_rise(lane);
-    #(CAM_DRIVE);
+    pclk_fall(lane);
     cam_vsync[lane] = 1'b1;
     pclk_rise(lane);
     vsync_time[lane] = $realtime;
     if (ctrl_shadow[0] && cycle - last_fsync_cycle < vsync_guard)
       miss($sformatf("bench plan: lane %0d frame start %0d cycles after a frame sync", lane, cycle - last_fsync_cycle));
     repeat (VSYNC_HIGH - 1) pclk_rise(lane);
-    #(CAM_DRIVE);
+    pclk_fall(lane);
     cam_vsync[lane] = 1'b0;
     repeat (8) pclk_rise(lane);
   endtask
 
-  // Bytes change CAM_DRIVE after an edge and are sampled by the next one. With stop set, the PCLK
+  // Bytes change at a falling edge and are sampled by the next rising one. With stop set, the PCLK
   // stops after the last byte has been sampled and HSYNC stays high.
   task automatic send_line(int lane, int pattern, int line, int count, bit stop);
     cam_line[lane] = line;
     for (int b = 0; b < count; b++) begin
       pclk_rise(lane);
       if (b == 2560) note_word159(lane, line);
-      #(CAM_DRIVE);
+      pclk_fall(lane);
       cam_hsync[lane] = 1'b1;
       cam_data[lane] = cam_byte(lane, pattern, line, b);
       cam_index[lane] = b;
@@ -632,12 +652,12 @@ module bev_compositor_tb;
       pclk_run[lane] = 1'b0;
       return;
     end
-    #(CAM_DRIVE);
+    pclk_fall(lane);
     cam_hsync[lane] = 1'b0;
     for (int b = 0; b < BLANK; b++) begin
       cam_data[lane] = cam_byte(lane, pattern + 16'h5555, line, b);
       pclk_rise(lane);
-      #(CAM_DRIVE);
+      pclk_fall(lane);
     end
     cam_index[lane] = 0;
   endtask
@@ -790,6 +810,7 @@ module bev_compositor_tb;
   // kept corner frame numbers, as the block keeps them
   bit kept_valid [4] = '{0, 0, 0, 0};
   logic [15:0] kept_number [4];
+  int gap_clears = 0;                   // clears of a corner whose last frame number is two or more back
 
   // the frame store of the four corners, as the writer keeps it
   logic [9:0] store_y [4][16384];
@@ -934,6 +955,7 @@ module bev_compositor_tb;
       miss($sformatf("unit %0d frame %0d beat %0d: clear %0d, expected %0d (corner %0d, frame number %0d, kept %0d/%0d)",
                      unit, cur_frame[unit], cur_got[unit], b[54], expected_clear, corner, cur_number[unit],
                      kept_valid[corner], kept_number[corner]));
+    if (expected_clear && kept_valid[corner] && 16'(cur_number[unit]) - kept_number[corner] > 16'd1) gap_clears++;
     if (expected_clear) store_check(corner);
     kept_valid[corner] = 1'b1;
     kept_number[corner] = 16'(cur_number[unit]);
@@ -1225,6 +1247,14 @@ module bev_compositor_tb;
     end
   endtask
 
+  // The first frame sync comes in the cycle after the timer is set, so it is counted from before
+  // the CTRL write.
+  task automatic timer_start(logic [31:0] value);
+    int count = fsync_count;
+    ctrl_write(value);
+    while (fsync_count == count) @(negedge core_clk);
+  endtask
+
   task automatic cycles(int count);
     repeat (count) @(posedge core_clk);
   endtask
@@ -1430,11 +1460,14 @@ module bev_compositor_tb;
   // RUN: SEAMS
   // Camera frame k of lane q is camera entry 4k + q and unit q's expected frame k. Every camera
   // starts a frame after the block's frame sync, as a deserializer does. Frame 0 runs with random
-  // back-pressure, host traffic with apb_rst_n and a soft reset of lane 2. Frame 1 measures the
-  // unit frames with out_ready high, and frames 2 and 3 start cameras 1 and 3 as late as allowed.
+  // back-pressure, host traffic with apb_rst_n and a soft reset of lane 2. In frame 1 units 0 and
+  // 1 are disabled while the host rewrites the map of their corner 0, which then skips one frame
+  // number, and units 2 and 3 measure the unit frames with out_ready high. Frames 2 and 3 start
+  // cameras 1 and 3 as late as allowed.
 
-  localparam int RING_PERIOD = 9000;
+  localparam int RING_PERIOD = 7000;
   localparam int RING_EARLY = 150;
+  localparam int RING_ALPHA = 4;        // configuration that rewrites the map of corner 0
 
   task automatic ring_frame(int lane, int k, int delay);
     expect_frame(lane, k);
@@ -1528,6 +1561,25 @@ module bev_compositor_tb;
     check_ustatus(2, 0, 1, -1);
   endtask
 
+  // The disables were committed during frame 0 and are taken at the frame sync. The cameras of
+  // lanes 0 and 1 send frame 1 all the same, and the enables are committed after it.
+  task automatic seam_gap();
+    check_ustatus(0, 0, 0, last_number[0]);
+    check_ustatus(1, 0, 0, last_number[1]);
+    apply_config(RING_ALPHA);
+    fork
+      begin
+        cycles(RING_EARLY);
+        send_frame(4);
+      end
+      begin
+        cycles(RING_PERIOD / 3);
+        send_frame(5);
+      end
+    join
+    for (int unit = 0; unit < 2; unit++) reg_write(unit_reg(unit, U_UCTRL), config_value(unit, unit_reg(unit, U_UCTRL)));
+  endtask
+
   task automatic run_seams();
     int longest = 0;
     int offset;
@@ -1540,9 +1592,7 @@ module bev_compositor_tb;
     reg_write(R_FRAME_PERIOD, RING_PERIOD);
     reg_write(R_FSYNC_WIDTH, 32);
     fsync_expect(RING_PERIOD, 32);
-    ctrl_write(32'h0000_00F1);
-
-    wait_fsync();
+    timer_start(32'h0000_00F1);
     fork
       ring_frame(0, 0, RING_EARLY);
       ring_frame(1, 0, RING_EARLY);
@@ -1553,16 +1603,17 @@ module bev_compositor_tb;
       ring_soft_reset();
     join
     wait_units(RING_PERIOD, "seams frame 0");
+    if (fsync_count != 1) miss("bench plan: frame 0 ran past the next frame sync");
+    for (int unit = 0; unit < 2; unit++) reg_write(unit_reg(unit, U_UCTRL), config_value(unit, unit_reg(unit, U_UCTRL)) & ~32'h1);
 
     wait_fsync();
     fork
-      ring_frame(0, 1, RING_EARLY);
-      ring_frame(1, 1, RING_PERIOD / 3);
       ring_frame(2, 1, RING_EARLY);
       ring_frame(3, 1, RING_PERIOD / 3);
+      seam_gap();
     join
     wait_units(RING_PERIOD, "seams frame 1");
-    for (int unit = 0; unit < 4; unit += 2) begin
+    for (int unit = 2; unit < 4; unit++) begin
       int length = int'((last_end_time[unit] - vsync_time[unit]) / core_period);
       if (length > longest) longest = length;
     end
@@ -1599,7 +1650,8 @@ module bev_compositor_tb;
     end
     reg_check(R_IRQ_STATUS, 32'h0000_0000, 32'h0000_00B0);
     reg_check(R_FRAME_COUNT, fsync_count);
-    note($sformatf("seams: %0d cycles with a beat held", stall_cycles));
+    if (gap_clears == 0) miss("bench plan: no corner skipped a frame number");
+    note($sformatf("seams: %0d cycles with a beat held, %0d clears after a skipped frame number", stall_cycles, gap_clears));
   endtask
 
   // COMMIT SWEEP
@@ -1614,12 +1666,13 @@ module bev_compositor_tb;
   localparam int SWEEP_POINTS = 40;
 
   task automatic vsync_body(int lane, realtime sample_edge);
-    wait_until(sample_edge - PCLK_PERIOD + CAM_DRIVE);
+    wait_until(sample_edge - PCLK_PERIOD);
+    pclk_fall(lane);
     cam_vsync[lane] = 1'b1;
     pclk_rise(lane);
     vsync_time[lane] = $realtime;
     repeat (VSYNC_HIGH - 1) pclk_rise(lane);
-    #(CAM_DRIVE);
+    pclk_fall(lane);
     cam_vsync[lane] = 1'b0;
   endtask
 
@@ -1729,6 +1782,9 @@ module bev_compositor_tb;
     longint start;
     send_frame(2);
 
+    // The camera stops while the unit renders, which shortens the run.
+    pclk_run[2] = 1'b0;
+
     // The late pixels start after 2048 beats, and UNIT_LATE is cleared while it counts.
     wait_beats(2, 2600, 200000, "late rows");
     start = cycle;
@@ -1817,6 +1873,7 @@ module bev_compositor_tb;
       begin
         edges_lane2();
         check_lane(2, 9, 0, 9);
+        restart_pclk(2);
         commit_sweep(2, 8, 1, 9, 2, 8, -45.0, 16, 2.5);
         pclk_run[2] = 1'b0;
       end
@@ -2061,11 +2118,11 @@ module bev_compositor_tb;
     reg_write(R_FRAME_PERIOD, SYNC_PERIOD);
     reg_write(R_FSYNC_WIDTH, 16);
     fsync_expect(SYNC_PERIOD, 16);
-    ctrl_write(32'h0000_00F1);
+    timer_start(32'h0000_00F1);
 
     // three frame syncs with units 0, 1 and 2 running
     for (int k = 0; k < 3; k++) begin
-      wait_fsync();
+      if (k > 0) wait_fsync();
       fork
         lane_frame(0, 4 * (k + 1), k + 1, SYNC_DELAY);
         lane_frame(1, 4 * k + 1, k, SYNC_DELAY);
@@ -2206,7 +2263,7 @@ module bev_compositor_tb;
     cycles(delay);
     seen = vsync_time[lane];
     fork
-      send_frame(4 + lane);
+      send_frame(lane);
       begin
         while (vsync_time[lane] == seen) @(posedge core_clk);
         soft_reset_lane(lane, 1'b0);
@@ -2348,7 +2405,7 @@ module bev_compositor_tb;
     for (int k = 0; k < points; k++) begin
       int lane = k % 4;
       fork
-        stream_line(lane, 7, 0, 512);
+        stream_line(lane, 7, 0, 256);
         begin
           while (cam_index[lane] < 200) pclk_rise(lane);
           #(1.0 + (4.0 * PCLK_PERIOD / points) * k);
@@ -2431,6 +2488,85 @@ module bev_compositor_tb;
     end
   endtask
 
+  // RUN: TEST MODE
+  // test_mode is high from time 0, so every clock tree runs on core_clk and each reset pin acts
+  // directly, with no synchronizer. The host and the cameras follow core_clk. Each lane's frame
+  // start is sampled by the second core_clk edge after core_rst_n rises, with VSYNC low at the
+  // first, and must be taken.
+
+  task automatic release_and_start(string what);
+    core_rst_n = 1'b1;
+    apb_rst_n = 1'b1;
+    checking = 1'b1;
+    fork
+      send_frame(0);
+      send_frame(1);
+      send_frame(2);
+      send_frame(3);
+    join
+    cycles(20);
+    for (int lane = 0; lane < 4; lane++) check_lane(lane, 2, 0, 2);
+    reg_check(R_IRQ_STATUS, 32'h0000_0F00);
+    counters_clear();
+    if (verbose) note($sformatf("test mode: frames started at the release of %s", what));
+  endtask
+
+  // apb_rst_n in the access phase of a write, which must then be whole or absent.
+  task automatic test_mode_apb_reset();
+    logic [31:0] old_value = 32'h1357_9BDF;
+    logic [31:0] new_value = ~old_value;
+    logic [31:0] value;
+    logic [31:0] rdata;
+    bit error;
+    int waits;
+    bit abandoned;
+    reg_write(unit_reg(2, U_NV0), old_value);
+    apb_lock_take();
+    @(posedge apb_clk);
+    #(APB_DRIVE);
+    fork
+      apb_run(1'b1, unit_reg(2, U_NV0), new_value, rdata, error, waits, abandoned);
+      begin
+        cycles(3);
+        apb_reset_pulse();
+      end
+    join
+    cycles(SETTLE_CYCLES);
+    apb_lock_give();
+    reg_read(unit_reg(2, U_NV0), value);
+    if (value !== old_value && value !== new_value)
+      miss($sformatf("test mode apb_rst_n: NV0 %h is neither the old %h nor the new %h", value, old_value, new_value));
+    check_id();
+  endtask
+
+  task automatic run_test_mode();
+    watchdog_us = 500;
+    load_case("small");
+    wait_until(POWER_ON_NS + RESET_NS + 0.37);
+    release_and_start("the power-on reset");
+    check_id();
+    small_frames("test mode");
+
+    // core_rst_n alone while every unit streams
+    traffic_frames();
+    fork
+      send_frame(4);
+      send_frame(5);
+      send_frame(6);
+      send_frame(7);
+    join
+    for (int unit = 0; unit < 4; unit++) if (!cur_on[unit]) miss($sformatf("bench plan: unit %0d idle before the core reset", unit));
+    core_rst_n = 1'b0;
+    core_reset_marks();
+    #(RESET_NS);
+    release_and_start("core_rst_n");
+    reg_check(R_FILL, FILL_RESET);
+    reg_check(unit_reg(1, U_UCTRL), 32'h4);
+    reg_check(unit_reg(1, U_STATUS), 32'h0);
+    small_frames("test mode, after core_rst_n");
+    test_mode_apb_reset();
+  endtask
+
   // MAIN
   // Each run is its own process, so that Verilator keeps them in separate functions.
 
@@ -2443,8 +2579,9 @@ module bev_compositor_tb;
     void'($value$plusargs("cases=%s", case_root));
     verbose = $test$plusargs("verbose");
     void'($urandom(seed));
+    test_mode = test_name == "test_mode";
     note($sformatf("run %s, seed %0d, core_clk %.3f ns", test_name, seed, core_period));
-    if (!(test_name inside {"workload", "seams", "edges", "registers", "resets", "reset_random"})) begin
+    if (!(test_name inside {"workload", "seams", "edges", "registers", "resets", "reset_random", "test_mode"})) begin
       miss({"unknown run ", test_name});
       finish_run();
     end
@@ -2462,5 +2599,6 @@ module bev_compositor_tb;
   initial begin wait (started); if (test_name == "registers") begin run_registers(); run_end(); end end
   initial begin wait (started); if (test_name == "resets") begin run_resets(); run_end(); end end
   initial begin wait (started); if (test_name == "reset_random") begin run_reset_random(); run_end(); end end
+  initial begin wait (started); if (test_name == "test_mode") begin run_test_mode(); run_end(); end end
 
 endmodule

@@ -206,21 +206,32 @@ class Case:
         self.configs.append(bm.unit_writes(cfg, unit, commit))
         return len(self.configs) - 1
 
+    def writes(self, writes):
+        self.configs.append(list(writes))
+        return len(self.configs) - 1
+
     def camera(self, frame):
         self.cameras.append(frame)
         return len(self.cameras) - 1
 
-    def frame(self, unit, cfg, camera, retired_below=0, complete=None, seams=True):
-        rows, _, _ = camera.rows(self.fill)
-        alpha = self.alpha or [0] * bm.ALPHA_WORDS
-        beats, late, stalled = render(cfg, rows, self.fill, self.corners, alpha, unit, self.pipes,
-                                      retired_below, complete)
+    def alpha_words(self, beats):
+        words = set()
         for word in beats:
             f = bm.unpack_beat(word)
             if f.seam:
                 cx, cy = self.corners[f.corner]
                 block = (((f.y - cy) & 1023) >> 2) * 32 + (((f.x - cx) & 1023) >> 2)
-                self.alpha_used.add(f.corner * 128 + (block >> 3))
+                words.add(f.corner * 128 + (block >> 3))
+        return words
+
+    def frame(self, unit, cfg, camera, retired_below=0, complete=None, seams=True, alpha=None):
+        """Beats of one unit frame, with the case's alpha map or, where the host rewrites it, alpha."""
+        rows, _, _ = camera.rows(self.fill)
+        table = alpha or self.alpha or [0] * bm.ALPHA_WORDS
+        beats, late, stalled = render(cfg, rows, self.fill, self.corners, table, unit, self.pipes,
+                                      retired_below, complete)
+        if alpha is None:
+            self.alpha_used |= self.alpha_words(beats)
         if complete is not None and not stalled:
             raise ValueError(f'unit {unit} frame was planned to stall and does not')
         if seams:
@@ -325,11 +336,23 @@ def case_ring(pipes):
         assert rows_needed(cfg, pipes)[1] == 5
         case.config(unit, cfg)
 
-    # Camera frame k of lane q is camera entry 4k + q and unit q's expected frame k.
+    # Units 0 and 1 are disabled for camera frame 1, while the host writes a new map of corner
+    # 0 (configuration 4), which their frames 2 and 3 use. Camera frame k of lane q is camera
+    # entry 4k + q and unit q's expected frame k, and frame 1 of units 0 and 1 is not used.
+    rewritten = random_alpha(12)
+    alpha = rewritten[:128] + case.alpha[128:]
+    corner0 = set()
     for pattern in range(4):
         for lane in range(4):
             camera = case.camera(CameraFrame(lane, pattern, [(6, 256)]))
-            case.frame(lane, cfgs[lane], case.cameras[camera])
+            if lane < 2 and pattern >= 2:
+                words = case.alpha_words(case.frame(lane, cfgs[lane], case.cameras[camera], alpha=alpha))
+                corner0 |= {word for word in words if word < 128}
+                case.alpha_used |= words - corner0
+            else:
+                case.frame(lane, cfgs[lane], case.cameras[camera])
+    assert corner0 and all(alpha[k] != case.alpha[k] for k in corner0)
+    case.writes((bm.REG_ALPHA + 4 * k, alpha[k]) for k in sorted(corner0))
     return case
 
 

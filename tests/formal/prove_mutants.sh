@@ -1,0 +1,53 @@
+#!/bin/sh
+set -eu
+
+cd "$(dirname "$0")/../.."
+out=build/formal
+mkdir -p "$out/src"
+
+fail() {
+    echo "prove_mutants: FAIL $*"
+    exit 1
+}
+
+for tool in sby yosys yosys-smtbmc z3; do
+    command -v $tool > /dev/null || fail "$tool is not installed"
+done
+
+# MUTANTS
+# Both are made from the RTL as it stands, and a pattern that no longer matches stops the run.
+capture=rtl/cam_capture.sv
+[ "$(grep -c '^    if (line_byte & ~word_ready) begin$' $capture)" = 1 ] || fail "the chroma load condition is not in $capture"
+sed -e 's/^module cam_capture (/module cam_capture_mutant (/' \
+    -e "s/^    if (line_byte & ~word_ready) begin\$/    if (1'b1) begin/" \
+    $capture > "$out/src/cam_capture_mutant.sv"
+
+# The register without reset keeps clocking in reset with the assignments of the other branches.
+homography=rtl/homography.sv
+[ "$(grep -c 'pix_retire <=' $homography)" = 3 ] || fail "pix_retire is not assigned as expected in $homography"
+[ "$(grep -c '^  // RESIDENCY$' $homography)" = 1 ] || fail "the residency section is not in $homography"
+awk '/^module homography #\(/ { sub(/homography/, "homography_mutant") }
+     /pix_retire <=/ { next }
+     /^  \/\/ RESIDENCY$/ {
+       print "  always_ff @(posedge clk) begin"
+       print "    if (clear || restart) begin"
+       print "      pix_retire <= '"'"'0;"
+       print "    end else if (output_load) begin"
+       print "      pix_retire <= {1'"'"'b0, tap_v[9:0]} + 11'"'"'d6;"
+       print "    end"
+       print "  end"
+       print ""
+     }
+     { print }' $homography > "$out/src/homography_mutant.sv"
+
+# PROOFS
+status=0
+for proof in capture_chroma retire_reset; do
+    if sby -f -d "$out/$proof" "tests/formal/$proof.sby" > "$out/$proof.log" 2>&1; then
+        echo "prove_mutants: $proof proved, see $out/$proof.log"
+    else
+        echo "prove_mutants: FAIL $proof not proved, see $out/$proof.log"
+        status=1
+    fi
+done
+exit $status
