@@ -49,6 +49,23 @@ set keepout [expr { round([um [$die yMax]] / 5.0 * $dbu) }]
 proc in_keepout { box } {
   return [expr { [$box xMin] < $::keepout && [$box yMin] < $::keepout }]
 }
+# The routed shapes of a signal net. dbWire offers them to Tcl only through the path iterator.
+proc wire_shapes { wire } {
+  set shapes {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while { [$paths getNextPath $path] } {
+    while { [$paths getNextShape $path_shape] } {
+      set shape [$path_shape cget -shape]
+      lappend shapes [list [$shape xMin] [$shape yMin] [$shape isVia] \
+        [expr { [$shape isVia] ? "" : [[$shape getTechLayer] getName] }] \
+        [expr { [$shape isVia] ? 0 : [[$shape getTechLayer] getRoutingLevel] }]]
+    }
+  }
+  return $shapes
+}
 proc covers_keepout { box } {
   return [expr { [$box xMin] <= [[$::block getDieArea] xMin] && [$box yMin] <= [[$::block getDieArea] yMin]
     && [$box xMax] >= $::keepout && [$box yMax] >= $::keepout }]
@@ -90,8 +107,9 @@ foreach inst [$block getInsts] {
 foreach net [$block getNets] {
   set wire [$net getWire]
   if { $wire != "NULL" } {
-    foreach shape [$wire getShapes] {
-      if { [in_keepout $shape] } {
+    foreach shape [wire_shapes $wire] {
+      lassign $shape x y
+      if { $x < $::keepout && $y < $::keepout } {
         fail "net [$net getName] has a wire in the keep-out"
         break
       }
@@ -250,9 +268,10 @@ foreach net [$block getNets] {
   if { $wire == "NULL" } {
     continue
   }
-  foreach shape [$wire getShapes] {
-    if { ![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_signal_level } {
-      fail "net [$net getName] has a wire on [[$shape getTechLayer] getName]"
+  foreach shape [wire_shapes $wire] {
+    lassign $shape x y is_via layer level
+    if { !$is_via && $level > $top_signal_level } {
+      fail "net [$net getName] has a wire on $layer"
       break
     }
   }

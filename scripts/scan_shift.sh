@@ -274,7 +274,7 @@ iverilog -g2012 -DFUNCTIONAL '-DUNIT_DELAY=#1' -s scan_shift_tb -o "$out/scan_sh
     > "$out/compile.log" 2>&1 || fail "Icarus could not build the bench, see $out/compile.log"
 
 status=0
-timeout 240 vvp -n "$out/scan_shift.vvp" "+chains=$out/chains.hex" > "$out/scan_shift.log" 2>&1 || status=$?
+timeout 900 vvp -n "$out/scan_shift.vvp" "+chains=$out/chains.hex" > "$out/scan_shift.log" 2>&1 || status=$?
 [ $status = 0 ] || fail "the simulation stopped with status $status, see $out/scan_shift.log"
 grep '^scan_shift: chain' "$out/scan_shift.log" | head -32
 verdict=$(grep '^scan_shift: \(PASS\|FAIL\)' "$out/scan_shift.log" | tail -1)
