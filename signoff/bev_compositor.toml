@@ -94,3 +94,13 @@ reason = "scan flops and chains are put in by the flow after synthesis, and scan
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to another"
+
+[[allow]]
+what = "constant_output"
+names = ["out_data[61]", "out_data[62]", "out_data[63]"]
+reason = "the top three bits of an output beat are reserved and always 0 (interface, Output stream)"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words, so the byte address bits 1:0 are ignored (interface, Ports)"
