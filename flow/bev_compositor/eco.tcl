@@ -1,7 +1,121 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
+source $::env(BLOCK_DIR)/route.tcl
 
-# ECO
-# No change is open, so the routed database passes through unchanged.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# PARASITICS
+# The flow's estimates missed slew and hold that the extracted block shows, so the repairs
+# below work on the kit's extraction rules, the maximum set at the slow corner and the minimum
+# set at the fast one.
+set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+define_process_corner -ext_model_index 0 X
+foreach {corner set} {slow max fast min} {
+  extract_parasitics -ext_model_file $rules.$set.calibre
+  write_spef $::env(RESULTS_DIR)/5_4_eco_$corner.spef
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_$corner.spef
+}
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/eco_electrical_before.rpt
+
+# CELLS BEFORE THE ECO
+# A cell that keeps its master and place keeps its wires.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+remove_fillers
+global_route -start_incremental
+
+# ANTENNA FAULTS LEFT BY ROUTING
+# Diodes could not hold some long nets into SRAM address pins, whose run-time LEF gives them a
+# gate area. A buffer just outside the macro edge at the pin cuts the wire that collects the
+# charge, so the pin sees only the short stub from the buffer.
+set report $::env(REPORTS_DIR)/eco_antennas_before.log
+check_antennas -report_file $report
+set faults {}
+set channel [open $report]
+foreach line [split [read $channel] "\n"] {
+  if { [regexp {^\s+Pin:\s+(\S+)} $line -> pin] } {
+    set current_pin $pin
+  }
+  if { [string match *VIOLATED* $line] && [lsearch -exact $faults $current_pin] < 0 } {
+    lappend faults $current_pin
+  }
+}
+close $channel
+puts "eco: [llength $faults] pins with antenna faults"
+
+set index 0
+foreach pin_name $faults {
+  set iterm [$block findITerm $pin_name]
+  set macro [$iterm getInst]
+  if { ![[$macro getMaster] isBlock] } {
+    puts "eco: $pin_name is not a macro pin, left to the report"
+    continue
+  }
+  set pin_box [$iterm getBBox]
+  set macro_box [$macro getBBox]
+  set x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu }]
+  if { [$pin_box yMax] >= [$macro_box yMax] } {
+    set y [expr { [$macro_box yMax] / double($dbu) + 4.0 }]
+  } else {
+    set y [expr { [$macro_box yMin] / double($dbu) - 8.0 }]
+  }
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -load_pins [get_pins $pin_name] \
+    -location [list $x $y] -buffer_name eco_antenna_$index -net_name eco_antenna_net_$index
+  incr index
+}
+
+# SLEW, CAPACITANCE AND HOLD
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.0 -verbose
+
+# PLACEMENT
+# Cells that the ECO left alone are locked, so that only new and resized cells move.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name]
+       && [dict get $before $name] == [list [[$inst getMaster] getName] {*}[$inst getLocation]] } {
+    $inst setPlacementStatus LOCKED
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] == "LOCKED" } {
+    $inst setPlacementStatus PLACED
+  }
+}
+puts "eco: [llength $changed] new or changed cells"
+
+# ROUTING
+# Every net on a new or changed cell loses its wires and is routed again.
+set touched [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} } {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_after.log
+filler_placement $::env(FILL_CELLS)
+global_connect
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb

@@ -16,5 +16,9 @@ gui::show {
   gui::set_display_controls "Blockages/*" visible true
   gui::set_display_controls "Misc/Instances/*" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
+  if { [info exists ::env(IMAGE_ROUTING)] && $::env(IMAGE_ROUTING) } {
+    gui::set_display_controls "Instances/Physical/*" visible false
+    gui::set_display_controls "Shape Types/Routing/*" visible true
+  }
   save_image -resolution $resolution $::env(IMAGE_FILE)
 } false
