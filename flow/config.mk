@@ -35,9 +35,6 @@ export ADDER_MAP_FILE     =
 export SYNTH_ARGS         = -noabc
 # The scan twin of an enable flop, sedfxtp, costs about twice the delay of a mux ahead of sdfxtp.
 export DONT_USE_CELLS    += sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
-# scan_replace takes sdfrbp for a reset flop unless it is barred. sdfrtp is the same flop
-# without the unused Q_N, and 11% smaller.
-export DONT_USE_CELLS    += sky130_fd_sc_hd__sdfrbp_1 sky130_fd_sc_hd__sdfrbp_2
 
 # FLOORPLAN
 # floorplan.tcl draws the outline again from its own sizes. This first one only starts the stock script.
@@ -80,4 +77,6 @@ export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/antenna.tcl
 export SKIP_INCREMENTAL_REPAIR = 0
 
 # FINISHING
-export USE_FILL = 1
+# The flow's metal fill goes to datatype 28, which its GDS writer leaves out, and the layout
+# against GDS comparison of sign-off failed on it (run 4). The block goes without metal fill.
+export USE_FILL = 0

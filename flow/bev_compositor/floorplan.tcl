@@ -1,8 +1,8 @@
 source $::env(BLOCK_DIR)/setup.tcl
 
 # OUTLINE
-set die_width  2350.0
-set die_height 3760.0
+set die_width  2375.0
+set die_height 3800.0
 
 set core_left   10.12                       ;# 22 sites
 set core_bottom 10.88                       ;# 4 rows
