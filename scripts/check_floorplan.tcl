@@ -293,7 +293,18 @@ set free_area [expr { [$core dx] * double([$core dy]) - $overlap_x * double($ove
 set utilization [expr { 100.0 * ($cell_area + $macro_area) / $free_area }]
 puts [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core less keep-out %.0f um2)" $utilization \
   [expr { $cell_area / $dbu / $dbu }] [expr { $macro_area / $dbu / $dbu }] [expr { $free_area / $dbu / $dbu }]]
-if { abs($utilization - 45.0) > 2.0 } {
+# The outline is derived from the routed cell area, so the target is judged on a routed
+# database. Placement comes before the tree, hold buffers and routing repairs.
+set routed 0
+foreach net [$block getNets] {
+  if { [$net getSigType] ni {POWER GROUND} && [$net getWire] != "NULL" } {
+    set routed 1
+    break
+  }
+}
+if { !$routed } {
+  puts "utilization target not judged: the database is not routed"
+} elseif { abs($utilization - 45.0) > 2.0 } {
   fail [format "utilization is %.1f%%, not within 45 +- 2%%" $utilization]
 }
 
@@ -301,4 +312,4 @@ if { $failures > 0 } {
   puts "FAIL: $failures check(s) failed"
   exit 1
 }
-puts "PASS: floorplan, keep-out, SRAM rows, pins, layers and utilization"
+puts "PASS: floorplan, keep-out, SRAM rows, pins, layers[expr { $routed ? " and utilization" : "" }]"
