@@ -108,7 +108,10 @@ named ``test=NAME`` is a run of the top-level testbench.
      - The core_clk pin is at the height of S23 on the west edge, and the register bus root
        with the bridge's core side is in the middle of the east column, so the farthest
        sink is about 3.8 mm away.
-     - the project's clock report on the routed database at ss and ff (not yet run)
+     - the project's clock report on the routed database of run 4: insertion 7.664 ns and
+       skew 2.438 ns at ss, 2.773 and 0.857 ns at ff, both over their limits and listed as
+       open in ``signoff/pending``. The trunk of run 4 took 1.6 ns off the insertion at ss,
+       and the gated branches set the rest (run record 4)
    * - 12
      - With a one-bit frame parity, a unit disabled for frame 11 and enabled again for
        frame 12 writes a seam with the parity of frame 10, so the writer adds frame 12
@@ -153,7 +156,20 @@ named ``test=NAME`` is a run of the top-level testbench.
      - ``test=registers``: a stopped camera, a committed disable taken at the frame sync,
        and an alpha write to its corners taken after it
 
-Checked and found to hold: the half-cycle SRAM read (about 5.1 to 5.3 ns left), a prefix
-adder for the accumulator, the camera capture window with a scan flop's hold at ss, the
-pin-to-readable count against 11 cycles, the port budgets, the static drop with met5 fed
-from both edges, and the pin count of 218.
+Checked and found to hold, by reasoning in the design review: the half-cycle SRAM read
+(about 5.1 to 5.3 ns left), a prefix adder for the accumulator, the camera capture window
+with a scan flop's hold at ss, the pin-to-readable count against 11 cycles, the port
+budgets, the static drop with met5 fed from both edges, and the pin count of 218. The
+layout runs measured these on the routed database of run 4:
+
+- SRAM reads and writes at ss with the sign-off run's extracted parasitics: the worst of
+  the 320 read paths has +1.056 ns of slack (alpha store to its read register), and the worst
+  of the 469 paths into SRAM inputs +3.520 ns.
+- Camera capture: data minus PCLK arrival spreads at most 0.258 ns in a lane at ss and
+  0.018 ns at ff (project's lane report), against 0.8 ns.
+- Static drop: 1.6 mV (0.09%) with 4 mW added to each SRAM, but with the supplies fed over
+  every met5 pin shape, the straps along their length included. The drop with the feed at
+  the west and east edge pins alone has not been run.
+- Port budgets: every path meets setup in both modes at ss, tt and ff, port paths
+  included. The core_clk port registers spread 0.895 ns from their mean at ss, over the
+  0.5 ns that sign-off allows (``signoff/pending``).

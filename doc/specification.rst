@@ -209,21 +209,25 @@ estimated 0.69 mm2 of cells after scan and repair, the core less the keep-out mu
 7.22 mm2. For a core of width W and height 1.6 W less a keep-out of (1.6 W / 5)^2, that is
 1.4976 W^2 = 7.22 mm2, so W is about 2,200 um and the height about 3,520 um. The outline is
 fixed at RTL freeze from the measured cell area by the same formula. Coordinates below are
-in um from the south-west corner of the core at this size.
+in um from the south-west corner of the die at the outline of RTL freeze.
 
-The first placement (run 2) measured 1.03 mm2 of cells with taps after scan and repair, so
-the same formula gives a core of about 2,310 um, and the flow now uses a die of
-2,350 x 3,760 um, which placed at 44.1%. The flow derives every coordinate below from the
-die size and the macro size, so the rows keep their order and channel heights on the
+The first placement (run 2) measured 1.03 mm2 of cells with taps after scan and repair, and
+the die grew to 2,350 x 3,760 um. The first routed block (run 4) measured 1.194 mm2 of
+cells, which with the SRAMs makes 3.755 mm2 and 46.0% of that die. At RTL freeze the outline
+is derived from that figure. The core less the keep-out must hold 3.755 / 0.45 = 8.344 mm2.
+With the die's margins of 10.12 um (west and east) and 10.88 um (south and north) and a
+keep-out a fifth of the die's height, a die of 2,375 x 3,800 um (9,025,000 um2) gives
+8.335 mm2 and 45.0%, and the flow now uses it. The flow derives every coordinate below from
+the die size and the macro size, so the rows keep their order and channel heights on the
 larger die. Two changes came from global routing: the write channel W0 above row 0 is
 110 um high, and soft blockages keep the placer out of the A/B gaps, whose mouths
 overflowed when filled with logic.
 
-- PLL keep-out: 0 to 704 in x and y, a fifth of the west edge, with placement and routing
+- PLL keep-out: 0 to 760 in x and y, a fifth of the west edge, with placement and routing
   blocked on every layer and no grid.
-- Window rows, row k for camera k, north to south: row 0 with its top at 3,450, the sampler
+- Window rows, row k for camera k, north to south: row 0 with its top at about 3,680, the sampler
   channel S01 (350 um), row 1, the write channel W12 (200 um), row 2, the channel S23
-  (350 um), row 3 with its bottom at about 884. Each row has A at x 100 to 783 and B at
+  (350 um), row 3 with its bottom at about 1,114. Each row has A at x 100 to 783 and B at
   x 843 to 1,526, with a 60 um gap between them.
 - Rows 0 and 2 are mirrored (MX), so their read data faces down, and rows 1 and 3 face up
   in R0. S01 holds units 0 and 1, their samplers and reciprocal pipeline 0, and S23 the same
@@ -257,6 +261,17 @@ lane groups, so the farthest core sink (the east end of S01) is about 3.8 mm awa
 clock buffers every 1 to 2 mm (0.35 to 0.45 ns a mm at ss) and about four cell levels
 (1.2 to 1.7 ns) give 2.5 to 3.4 ns, inside the 3.5 ns target. Each cam_pclk tree is local
 to its lane, so its insertion stays well under 3.0 ns and near the data paths.
+
+The tree that the flow builds falls short of this. Two clkbuf_16 carry core_clk from the
+pin along S23 to the A/B gap, and the tree builder works below them. It puts the 237 clock
+gates and the SRAM clock pins in one tree and the ungated registers in another, and delays
+the second to match the first, because each gate drives a subtree of its own. At ss a
+buffer level over these distances takes 0.4 to 0.6 ns, so the trunk, five levels to the
+gates, a gate and its two subtree levels already come to about 4.4 ns, and the balancing
+chains bring the routed block to 7.7 ns of insertion and 2.4 ns of skew (run 4). Meeting
+3.5 ns needs a tree built by hand: a buffered H-tree from the A/B gap with no balancing
+chains, each gate placed at its registers and driving them from one buffer level, and the
+ungated registers balanced against that depth.
 
 Budgets
 -------

@@ -1,6 +1,9 @@
 Runs
 ====
 
+RTL freeze is declared at commit 49596bb, the RTL of run 4. Later RTL changes need a reason
+from a report, a review or a failing test.
+
 .. list-table::
    :header-rows: 1
 
@@ -40,3 +43,12 @@ Runs
      - not routed
      - not run
      - 
+   * - 4, first full pass
+     - 49596bb (RTL), 6f4de0d (flow)
+     - GDS and a whole sign-off run, SIGNOFF FAIL
+     - +0.319 (ss)
+     - 0
+     - -0.146 (ss), -0.053 (ff)
+     - 0
+     - 0 routing, 0 DRC (metal fill missing from GDS)
+     - 1.194 mm2 of cells, 46.0%

@@ -8,31 +8,33 @@ sampling and alpha-weighted seams. The result leaves as a 64-bit valid/ready wri
 to the frame-store writer. The block is one flat level with nine
 `sky130_sram_2kbyte_1rw1r_32x512_8` macros and runs its core at 78 MHz.
 
-<img src="runs/r02_placement.png" alt="Placed layout" width="320">
+<img src="runs/r04_routed.png" alt="Routed layout, filler cells hidden" width="320">
 
-The block is **not signed off**. It has been taken through placement. The clock trees,
-routing, GDS and a whole sign-off run are the next work, so the layout targets below are
-still open.
+The block is **not signed off**. Run 4 took it to GDS and through a whole sign-off run,
+whose verdict is SIGNOFF FAIL: hold, slew, antennas, the core clock tree and a metal-fill
+mismatch in the GDS are open, and each miss stands in `signoff/pending` with its figure.
+RTL freeze is declared at commit 49596bb. The outline derived from run 4's routed cell area
+(2,375 x 3,800 um) is in the flow, but no run has been routed at it yet.
 
 ## Targets
 
-Figures come from the RTL of commit 5657a11 and the flow of commit 87b6f4c. "Run N" is a record in
-`runs/`.
+Figures come from run 4 (RTL of commit 49596bb, flow of commit 6f4de0d) unless the row says
+otherwise. "Run N" is a record in `runs/`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core clock | 12.82 ns at ss, hold at ff | placed, ideal clocks: setup WNS +1.695 ns, TNS 0; hold WNS +0.049 ns | run 2 |
-| camera and host clocks | 13.468 ns, 20 ns | placed: WNS +4.844 ns (PCLK), +7.386 ns (APB) | run 2 |
+| core clock | 12.82 ns at ss, hold at ff | setup +0.319 ns at ss; hold -0.146 ns at ss, -0.053 ns at ff (4 to 8 endpoints) | run 4, sign-off |
+| camera and host clocks | 13.468 ns, 20 ns | met at every corner in both modes | run 4, sign-off |
 | throughput | at most 2.0 core cycles a pixel per unit | 2.0 | `test=workload` |
-| size | planned 38,000 cells | 89,129 cells from the flow's synthesis, 53,698 mapped plainly | run 1 |
-| outline | 1.6:1, long side west, 45% utilization | 2,350 x 3,760 um die, 44.1% after placement | run 2 |
-| skew | core 0.7 ns, each PCLK 0.5 ns | not measured: no clock tree yet | |
-| insertion delay | core 3.5 ns, PCLK 3.0 ns | not measured: no clock tree yet | |
-| camera capture spread | 0.8 ns per lane at ss and ff | not measured: no clock tree yet | |
-| static IR drop | 3% per rail, 4 mW per SRAM added | not measured: not routed | |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | `make test` |
-| scan | full scan, 8 chains stitched by location | 13,979 flops in 8 chains (1,743 to 1,748), 5 lockup latches, shift flush passes | `scripts/scan_shift.sh` on run 2 |
-| coverage | 90% of lines and branches | 99.7% of lines, 99.1% of branches | `make test` |
+| size | planned 38,000 cells | 88,857 cells from the flow's synthesis | run 4, sign-off |
+| outline | 1.6:1, long side west, 45% utilization | run 4: 2,350 x 3,760 um at 46.0%; derived for RTL freeze: 2,375 x 3,800 um (9,025,000 um2), 45.0% at run 4's area, not yet routed | run 4, specification |
+| skew | core 0.7 ns, each PCLK 0.5 ns | core 2.438 ns at ss, 0.857 ns at ff; PCLK 0.109 to 0.817 ns at ss (lanes 0 and 2 over) | run 4, `scripts/clock_report.tcl` |
+| insertion delay | core 3.5 ns, PCLK 3.0 ns | core 7.664 ns at ss, 2.773 ns at ff; PCLK at most 2.868 ns | run 4, `scripts/clock_report.tcl` |
+| camera capture spread | 0.8 ns per lane at ss and ff | at most 0.258 ns at ss, 0.018 ns at ff | run 4, `scripts/lane_report.tcl` |
+| static IR drop | 3% per rail, 4 mW per SRAM added | 0.09% with the supplies fed over every met5 pin shape; the edge-fed case is not run | run 4, sign-off |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20; both survivors proved equivalent | `make test`, `make mutant-proofs` |
+| scan | full scan, 8 chains stitched by location | 13,979 flops in 8 chains (1,743 to 1,748), 5 lockup latches, shift flush passes on the final netlist | run 4, `scripts/scan_shift.sh` |
+| coverage | 90% of lines and branches | 99.7% of lines, 99.3% of branches | `make test` |
 
 ## Build and test
 
@@ -48,9 +50,21 @@ that match nothing, illegal macros, unconnected supplies, and `scripts/check_flo
 for utilization, keep-out, pin sides, macro orientation and routing layers), and the early
 sign-off run on the placed database.
 
-`make place`, `make cts`, `make route` and `make final` carry the flow on, each stage kept
-while the hash of its inputs is unchanged. `make signoff` builds to GDS and runs the whole
-sign-off. Point `build/` at a scratch folder first if the checkout is small.
+`make place`, `make cts`, `make route`, `make eco` and `make final` carry the flow on, each
+stage kept while the hash of its inputs is unchanged. `make signoff` builds to GDS, runs the
+whole sign-off and then the project's own checks (`scripts/own_checks.sh`: clock report,
+lane report, floorplan, four-state and scan shift). `make bad-inputs` runs each own check on
+a bad input that it must fail, and `make mutant-proofs` proves the two mutants that the
+bench cannot kill equivalent to the design (CI runs it). Point `build/` at a scratch folder
+first if the checkout is small.
+
+The sign-off command judges everything that it checks. Where the project adds checks of its
+own (clock insertion and skew, camera capture spread, utilization over the core less the
+keep-out, the four-state run and the scan shift simulation), their misses stand in
+`signoff/pending` under keys without a colon. Known weaknesses of the own checks: the
+four-state run misses a register without reset whose next value does not depend on its own
+state, since the clocks run during reset; the IR drop is judged only with the supplies fed
+over every met5 pin shape.
 
 The project needs these installed tools, read in place:
 
@@ -60,6 +74,7 @@ The project needs these installed tools, read in place:
 - the sky130A PDK at `$PDK_ROOT`, with `sky130_fd_sc_hd` and `sky130_sram_macros`
 - Verilator 5 and Icarus Verilog
 - Python 3 with pytest (CI installs it)
+- SymbiYosys (`sby`) with Z3, for the mutant proofs
 
 ## Layout of the repository
 
