@@ -38,9 +38,10 @@ early: gpl
 
 # SIGN-OFF
 # The whole sign-off run, then the project's own checks on the same block. Both always run.
+# RECORD=--record renews runs/signoff.csv, which is then committed.
 signoff: final
 	@status=0; \
-	signoff run $(CONFIG) --out $(OUT)/bev_compositor || status=1; \
+	signoff run $(CONFIG) $(RECORD) --out $(OUT)/bev_compositor || status=1; \
 	scripts/own_checks.sh || status=1; \
 	exit $$status
 

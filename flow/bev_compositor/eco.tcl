@@ -112,8 +112,7 @@ dict for {name net} $touched {
   }
 }
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_after.log
 filler_placement $::env(FILL_CELLS)
 global_connect
