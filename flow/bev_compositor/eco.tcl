@@ -10,12 +10,11 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 # below work on the kit's extraction rules, the maximum set at the slow corner and the minimum
 # set at the fast one.
 set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
-define_process_corner -ext_model_index 0 X
 foreach {corner set} {slow max fast min} {
-  extract_parasitics -ext_model_file $rules.$set.calibre
-  write_spef $::env(RESULTS_DIR)/5_4_eco_$corner.spef
-}
-foreach corner {slow fast} {
+  set ::env(ECO_EXTRACT_DB) $::env(RESULTS_DIR)/5_3_fillcell.odb
+  set ::env(ECO_EXTRACT_RULES) $rules.$set.calibre
+  set ::env(ECO_EXTRACT_SPEF) $::env(RESULTS_DIR)/5_4_eco_$corner.spef
+  exec openroad -no_init -exit $::env(BLOCK_DIR)/eco_extract.tcl > $::env(LOG_DIR)/5_4_eco_extract_$corner.log 2>@1
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_$corner.spef
 }
 report_worst_slack -min
