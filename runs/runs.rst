@@ -52,3 +52,12 @@ from a report, a review or a failing test.
      - 0
      - 0 routing, 0 DRC (metal fill missing from GDS)
      - 1.194 mm2 of cells, 46.0%
+   * - 5, outline of RTL freeze
+     - 49596bb (RTL), 6d6b6df (flow)
+     - detailed routing with filler cells
+     - +0.49 (flow estimate)
+     - 
+     - +0.15 (flow estimate)
+     - 0
+     - 0 routing, DRC not run
+     - 1.196 mm2 of cells, 45.1%

@@ -14,7 +14,9 @@ The block is **not signed off**. Run 4 took it to GDS and through a whole sign-o
 whose verdict is SIGNOFF FAIL: hold, slew, antennas, the core clock tree and a metal-fill
 mismatch in the GDS are open, and each miss stands in `signoff/pending` with its figure.
 RTL freeze is declared at commit 49596bb. The outline derived from run 4's routed cell area
-(2,375 x 3,800 um) is in the flow, but no run has been routed at it yet.
+(2,375 x 3,800 um) is in the flow, and run 5 routed the frozen RTL at it with 45.1%
+utilization and no routing violation. Its ECO stage, GDS and sign-off run are the next
+work.
 
 ## Targets
 
@@ -27,7 +29,7 @@ otherwise. "Run N" is a record in `runs/`.
 | camera and host clocks | 13.468 ns, 20 ns | met at every corner in both modes | run 4, sign-off |
 | throughput | at most 2.0 core cycles a pixel per unit | 2.0 | `test=workload` |
 | size | planned 38,000 cells | 88,857 cells from the flow's synthesis | run 4, sign-off |
-| outline | 1.6:1, long side west, 45% utilization | run 4: 2,350 x 3,760 um at 46.0%; derived for RTL freeze: 2,375 x 3,800 um (9,025,000 um2), 45.0% at run 4's area, not yet routed | run 4, specification |
+| outline | 1.6:1, long side west, 45% utilization | derived for RTL freeze from run 4: 2,375 x 3,800 um (9,025,000 um2), routed at 45.1% | run 5, `scripts/check_floorplan.tcl` |
 | skew | core 0.7 ns, each PCLK 0.5 ns | core 2.438 ns at ss, 0.857 ns at ff; PCLK 0.109 to 0.817 ns at ss (lanes 0 and 2 over) | run 4, `scripts/clock_report.tcl` |
 | insertion delay | core 3.5 ns, PCLK 3.0 ns | core 7.664 ns at ss, 2.773 ns at ff; PCLK at most 2.868 ns | run 4, `scripts/clock_report.tcl` |
 | camera capture spread | 0.8 ns per lane at ss and ff | at most 0.258 ns at ss, 0.018 ns at ff | run 4, `scripts/lane_report.tcl` |
