@@ -112,6 +112,14 @@ dict for {name net} $touched {
 }
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+
+# Rerouted long nets can break the antenna rule again: on run 4's database 41 nets did.
+set round 0
+while { [check_antennas] > 0 && $round < 3 } {
+  repair_antennas
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+  incr round
+}
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_after.log
 filler_placement $::env(FILL_CELLS)
 global_connect
