@@ -129,15 +129,15 @@ Causes
   ``[[allow]]`` with their reasons, after this run.
 - antenna. Two nets into the address pins of lane 0's SRAMs keep a side-area ratio of 18,041
   and 17,720 against 13,233 and 15,502, and diodes could not repair them. The ECO stage now
-  puts a buffer beside each such pin and routes the cut nets again. It has not run.
+  puts a buffer beside each such pin and routes the cut nets again (ECO trial below).
 - drc and lvs. The flow's metal fill went to datatype 28, which its GDS writer left out, so
   the GDS lacks shapes that the database holds. The flow no longer adds metal fill.
 - slack. Four to eight hold endpoints miss by up to 0.146 ns, on paths from the window read
   registers and the homography's pixel registers into sampler 2. The flow repaired hold on
   its own parasitic estimates, and the extracted block is slower on the early side. The ECO
-  stage now repairs hold and slew on the kit's extraction rules. It has not run.
+  stage now repairs hold and slew on the kit's extraction rules (ECO trial below).
 - electrical. The diodes and the extracted wires slow long nets past 0.5 ns at ss. The same
-  ECO repair covers them.
+  ECO repair covers them (ECO trial below).
 - clocks. The gated branches set the core tree. The tree builder keeps the clock gates in a
   tree of their own and delays the ungated registers to match, and 281 delay buffers take up
   to 2.2 ns. Each gate drives a long wire to the root of its own subtree (352 fF at
@@ -159,6 +159,17 @@ same database passed it on its own (``build/own/scan4``, eight chains, 13,979 fl
 lockup latches). Each own check was also run once on a bad input and failed as it should
 (``scripts/bad_inputs.sh``).
 
-Not run: the ECO stage's repairs, the drop with the feed at the edge pins, and a second
+ECO trial
+---------
+
+The ECO stage was tried on a copy of this run's routed database in a scratch folder. It
+extracted the block with the kit's rules (worst hold -0.14 ns, as sign-off read it), put a
+buffer beside each of the two SRAM pins, whose nets then passed the antenna check, resized
+868 cells, added 221 buffers for 1,095 slew and 10 capacitance misses and 34 hold buffers,
+and routed the 1,123 changed cells to 0 violations. Rerouting then broke the antenna rule on
+41 other nets, so the stage now repeats antenna repair and routing up to three times. The
+trial's database was not taken to GDS or signed off.
+
+Not run: the ECO stage in the build, the drop with the feed at the edge pins, and a second
 whole run. The routed cell area of this run sets the outline of RTL freeze (specification,
 Floorplan).
