@@ -101,3 +101,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_unit_cycles_per_pixel"
 max = 2.0
+
+# The outline of RTL freeze is 2,375 x 3,800 um (1.6:1, long side west), which gives 45% utilization
+# over the core less the PLL keep-out.
+[[goal]]
+figure = "die_area_um2"
+max = 9025000
