@@ -49,7 +49,16 @@ signoff: final
 bad-inputs: cts
 	scripts/bad_inputs.sh
 
+# POWER SOURCES
+# The grid's feed points for static IR drop, the met5 strap ends at the west and east edges of
+# the routed database. The file is committed, so regenerate it after a change to the grid.
+.PHONY: power-sources
+power-sources:
+	DB=$(RESULTS)/6_final.odb OUT=signoff/bev_compositor.power_sources.toml \
+		openroad -no_init -no_splash -exit scripts/power_sources.tcl
+
 include flow/Makefile.flow
+include flow/Makefile.handoff
 
 clean:
 	rm -rf build/flow build/signoff

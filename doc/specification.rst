@@ -247,14 +247,53 @@ overflowed when filled with logic.
   macro grid over each SRAM's met4 supply pins and supply pins on met5 at the west and east
   edges. IR drop is judged with the feed at those pins.
 
-Static drop. The estimate is about 115 mW at 1.8 V: nine SRAMs at 4.3 mW of Liberty power
-plus the 4 mW each that the limits add (75 mW), and about 40 mW of logic. That is 64 mA
-over 7.7 mm2, or 8.3 mA/mm2 on average. A met5 strap of width w at pitch p, fed from both
-ends of a core of width 2.2 mm with a sheet resistance of 0.0285 ohm, drops
-8.3e-3 x p x 2.2^2 x 0.0285 / (8 w) = 1.4e-4 (p / w) volts at its centre. For p / w = 60
-that is 9 mV of the 54 mV budget (3% of 1.8 V), which leaves the rest for met4, the vias
-and the rails. The SRAM power is concentrated in the west half, so the flow's drop map at
-sign-off decides.
+Static drop. The grid is sized for about 115 mW at 1.8 V: nine SRAMs at 4.3 mW of Liberty
+power plus the 4 mW each that the limits add (75 mW), and about 40 mW of logic. That is
+64 mA over 7.7 mm2, or 8.3 mA/mm2 on average. A met5 strap of width w at pitch p, fed from
+both ends of a core of width 2.2 mm with a sheet resistance of 0.0285 ohm, drops
+8.3e-3 x p x 2.2^2 x 0.0285 / (8 w) = 1.4e-4 (p / w) volts at its centre. The grid's
+1.6 um straps every 54.4 um (p / w = 34) drop about 5 mV of the 54 mV budget (3% of
+1.8 V), which leaves the rest for met4, the vias and the rails. The straps south of the PLL
+keep-out start at its east side and are fed from the east edge alone, so over their 1.6 mm
+they drop about twice as much as a strap fed at both ends, and the met4 straps share part
+of that load with the straps above the keep-out.
+
+Sign-off judges the drop with the feed at the met5 strap ends on the west and east edges
+only, as the chip feeds the block. ``make power-sources`` writes those points from the
+routed database into the sign-off configuration as ``power.sources``. The feed over every
+met5 pin shape along the whole strap length, used before, gave 1.6 mV (0.09%) on the routed
+database of run 4 and showed little. With the edge feed, sign-off's ``ir`` check on the
+routed database of run 5 (122 mW on the workload at tt) measured:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Feed points (west, east)
+     - Worst drop
+     - Worst node
+   * - VDD
+     - 125 (56, 69)
+     - 6.73 mV (0.37%)
+     - ``u_lane2.u_window.u_ram_b`` supply pin at (1184.27, 2084.47)
+   * - VSS
+     - 124 (55, 69)
+     - 6.92 mV (0.38%)
+     - ``u_alpha_store.u_ram`` supply pin at (1161.73, 551.33)
+
+Run 4's database, with the same grid on the smaller die, gave 6.73 and 7.17 mV at the same
+two SRAMs. Both rails stay under a seventh of the 3% limit, so the grid is unchanged. The
+drop is highest over the window SRAMs in the middle of the die and at the alpha SRAM, which
+sits under the straps fed from the east alone. The figures are estimates, because the SRAM
+power is only Liberty's plus the 4 mW that the limits add, and they take the supply at the
+edge pins as ideal. The chip grid's own drop to those pins adds to them (integration notes,
+Power).
+
+Sign-off does not judge current density, and the project has no check of its own for it.
+In run 5 the highest via4 current is 2.28 mA, in the single cut where a VSS strap crosses
+the west supply pin of a window SRAM (102.05, 2703.68), against the technology LEF's
+average limit of 2.49 mA a cut at 90 C. The cuts on the west pins of the A column carry the
+most, because they are the first path from the west feed into the SRAMs.
 
 Clock tree. The core_clk pin is at mid-height of the west edge, beside S23 and clear of the
 lane groups, so the farthest core sink (the east end of S01) is about 3.8 mm away. Large

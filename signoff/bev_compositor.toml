@@ -1,4 +1,4 @@
-include = "signoff/bev_compositor.limits.toml"
+include = ["signoff/bev_compositor.limits.toml", "signoff/bev_compositor.power_sources.toml"]
 design = "design.json"
 patience = 3
 
