@@ -627,11 +627,29 @@ synchronizer's first stage. Before scan insertion ``scan_out`` is tied to 0.
      - resets
 
 With ``test_mode`` high, the clock mux at the root of each cam_pclk tree and of the apb_clk
-tree selects core_clk, the reset synchronizers pass their pin straight through, and a lane
-soft reset no longer reaches its PCLK domain. With ``scan_en`` high, every clock gate is open and both ports of every
-SRAM are deselected, so a shift leaves the window and alpha contents as they were. The
-tester drives ``scan_in`` and samples ``scan_out`` with 40% of the 50 ns cycle on each side.
-The chain lengths of the current layout are in the run records.
+tree selects core_clk, and the reset synchronizers pass their pin straight through. With
+``scan_en`` high, every clock gate is open and both ports of every SRAM are deselected, so a
+shift leaves the window and alpha contents as they were. The tester drives ``scan_in`` and
+samples ``scan_out`` with 40% of the 50 ns cycle on each side. The chain lengths of the
+current layout are in the run records.
+
+Test mode also masks the lane soft reset from the lane's PCLK domain, so that only
+``core_rst_n`` resets the capture flops and the FIFO write side. The CTRL bits are scan
+flops, and without the mask they would reset those flops asynchronously while the chains
+shift through them. The core side of the lane and its unit still take the bit as a
+synchronous clear. A set bit therefore holds the FIFO read pointer at zero with the FIFO
+read as empty, while the write pointer keeps counting on the test clock until the FIFO looks
+full. After the bit clears, the lane can pass on stale entries, some of them twice, until
+the read pointer has caught up.
+
+We do not need the FIFO to be consistent in test mode. Scan patterns load both pointers
+through the chains and expect the netlist's own response in test mode, which includes this
+behaviour, so the tester needs no extra step. Before functional use the block must be reset
+with ``core_rst_n`` while ``test_mode`` is low, as after any scan pattern. In functional
+use the soft reset clears the write side asynchronously and holds the read side empty, and
+the write side is released at the second PCLK edge after the bit clears. Both pointers are
+then at zero, so no stale entry is read. Because test mode blocks it, the soft reset's path
+into the PCLK reset synchronizer is not tested by scan.
 
 Resets
 ------

@@ -2428,6 +2428,46 @@ module bev_compositor_tb;
     end
   endtask
 
+  // A lane soft reset made of two CTRL writes back to back, the shortest that the host can make,
+  // is swept across a frame start of its lane while the camera goes on with two lines. Whether
+  // the frame start is lost or taken and then ended, the rest of that camera frame must start
+  // nothing and leave no row, and the next frame must be whole.
+  task automatic soft_reset_sweep(int points, real from, real step_ns);
+    logic [31:0] rdata;
+    bit error;
+    int waits;
+    bit abandoned;
+    for (int k = 0; k < points; k++) begin
+      int lane = k % 4;
+      realtime setup_edge;
+      realtime sample_edge;
+      apb_lock_take();
+      setup_edge = apb_edge_after($realtime + 400.0);
+      sample_edge = pclk_edge_after(lane, setup_edge + from + step_ns * k);
+      fork
+        begin
+          wait_until(setup_edge - APB_PERIOD + APB_DRIVE);
+          apb_run(1'b1, R_CTRL, ctrl_shadow | (32'h100 << lane), rdata, error, waits, abandoned);
+          if (error || abandoned) miss($sformatf("soft reset sweep %0d: CTRL write failed", k));
+          apb_run(1'b1, R_CTRL, ctrl_shadow, rdata, error, waits, abandoned);
+          if (error || abandoned) miss($sformatf("soft reset sweep %0d: CTRL write failed", k));
+        end
+        begin
+          vsync_at(lane, sample_edge);
+          stream_line(lane, 7, 0, 256);
+          stream_line(lane, 7, 1, 256);
+        end
+      join
+      apb_lock_give();
+      if (verbose) note($sformatf("soft reset sweep %0d: frame start edge %.2f ns after the CTRL setup edge", k, sample_edge - setup_edge));
+      check_ustatus(lane, 0, 1, -1);
+      reg_check(lane_reg(lane, L_ROWS), 0);
+      counters_clear();
+      small_frames($sformatf("soft reset sweep %0d", k));
+      check_lane(lane, 2, 0, 2);
+    end
+  endtask
+
   task automatic run_resets();
     watchdog_us = 2500;
     load_case("small");
@@ -2443,6 +2483,7 @@ module bev_compositor_tb;
     reset_sweep_apb(1'b1, 1'b1, 18);
     reset_sweep_fifo(1'b1, 1'b0, 8);
     reset_sweep_fifo(1'b1, 1'b1, 4);
+    soft_reset_sweep(8, -150.0, 40.0);
   endtask
 
   // From a random start state (run with +verilator+rand+reset+2), resets of random kind at
