@@ -295,22 +295,86 @@ the west supply pin of a window SRAM (102.05, 2703.68), against the technology L
 average limit of 2.49 mA a cut at 90 C. The cuts on the west pins of the A column carry the
 most, because they are the first path from the west feed into the SRAMs.
 
-Clock tree. The core_clk pin is at mid-height of the west edge, beside S23 and clear of the
-lane groups, so the farthest core sink (the east end of S01) is about 3.8 mm away. Large
-clock buffers every 1 to 2 mm (0.35 to 0.45 ns a mm at ss) and about four cell levels
-(1.2 to 1.7 ns) give 2.5 to 3.4 ns, inside the 3.5 ns target. Each cam_pclk tree is local
-to its lane, so its insertion stays well under 3.0 ns and near the data paths.
+Clock tree
+----------
 
-The tree that the flow builds falls short of this. Two clkbuf_16 carry core_clk from the
-pin along S23 to the A/B gap, and the tree builder works below them. It puts the 237 clock
-gates and the SRAM clock pins in one tree and the ungated registers in another, and delays
-the second to match the first, because each gate drives a subtree of its own. At ss a
-buffer level over these distances takes 0.4 to 0.6 ns, so the trunk, five levels to the
-gates, a gate and its two subtree levels already come to about 4.4 ns, and the balancing
-chains bring the routed block to 7.7 ns of insertion and 2.4 ns of skew (run 4). Meeting
-3.5 ns needs a tree built by hand: a buffered H-tree from the A/B gap with no balancing
-chains, each gate placed at its registers and driving them from one buffer level, and the
-ungated registers balanced against that depth.
+The core_clk pin is at mid-height of the west edge, beside S23 and clear of the lane groups.
+Its 12,504 sinks (run 5 placement) are 1,841 ungated registers, 10,645 registers behind 237
+clock gates, and the 18 SRAM clock pins. Most of them are in the east column (x 1,500 to
+2,250, y 1,000 to 2,750), and the rest lie along S01, S23, W12, W3 and the alpha slot logic.
+The farthest sinks are about 2.3 mm east and 1.5 mm north of the pin.
+
+The tree that the flow builds falls short. It puts the gates and the SRAM clock pins in one
+tree and the ungated registers in another, delays the second to match the first, and each
+gate drives a subtree of its own over a long wire. The routed block of run 4 had 7.7 ns of
+insertion and 2.4 ns of skew at ss. We therefore build the core_clk tree by hand in
+``clock_tree.tcl``, from the registers up, and the tree builder builds only the camera and
+host trees. Every core_clk sink sits below the same chain of cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cell
+     - Placed
+     - Drives
+   * - pin buffer
+     - clkbuf_16
+     - at the west edge, 20 um from the pin
+     - the arms, over 0.8 mm along S23
+   * - arm
+     - clkbuf_16
+     - at the A/B gap on S23
+     - at most two first-level buffers within 1.6 mm
+   * - first level
+     - sized
+     - centroid of its loads
+     - at most six second-level buffers within 800 um
+   * - second level
+     - sized
+     - centroid of its loads
+     - at most eight gates or stand-ins within 300 um
+   * - gate or stand-in
+     - sdlclkp, or clkbuf_4 for ungated registers
+     - centroid of its leaves
+     - its branch buffers only
+   * - branch
+     - sized
+     - beside the gate
+     - at most 12 leaves within 500 um
+   * - leaf
+     - clkbuf_4 to clkbuf_16
+     - centroid of its sinks
+     - at most 20 registers or SRAM clock pins within 120 um
+
+Groups are formed by bisection at the median of the longer side until they meet the count
+and the span. A gate drives only branch buffers beside it, because sdlclkp_4 reaches the
+0.5 ns slew limit at about 0.09 pF at ss and cannot drive a long wire. An ungated group gets
+a clkbuf_4 in place of the gate, so that it is neither early nor delayed by a balancing
+chain. The SRAM clock pins hang on leaves like registers, so no macro tree of their own
+pulls them early. The five test muxes at the roots of the camera and host trees take
+core_clk from a clkbuf_8 of their own beside the pin buffer.
+
+Balancing is done by sizing, level by level from the leaves up. Each cell is set to the
+size from clkbuf_1 to clkbuf_16 (sdlclkp_1 to sdlclkp_4 for a gate) whose mean arrival below
+it, counted from its input, comes closest to the level's target. The target is the 90th
+percentile of what each cell of the level reaches at its fastest size, so that a few
+heavily loaded cells do not slow the whole tree. A leaf keeps a size whose output slew
+suits a register clock pin (0.22 ns at ss).
+
+At ss a clkbuf_16 stage takes about 0.2 ns unloaded and 1.1 ns more per pF. The arms and
+the first level reach the far ends of the east column and S01 with 1.2 to 1.6 mm of wire
+(0.25 to 0.35 pF) and take 0.75 to 0.85 ns each. The chain of seven cells then comes to
+about 4.3 ns on placement estimates (run 6 tree stage, against 8.3 ns for the stock tree
+of run 5 on the same estimates), and the 3.5 ns target would need 0.49 ns a stage. The
+estimate is about 7% above the extracted figure (run 5 tree against run 4 routed).
+
+Each cam_pclk tree is built by the tree builder from the lane's clock mux and stays local
+to its lane, so its insertion stays under 3.0 ns. Scan stitching puts a lockup latch
+between the two flops that it joins. The latches are moved beside the flop that drives them
+before the trees are built, because a latch far from the other sinks of its clock got a
+short branch of its own, and lanes 0 and 2 missed their 0.5 ns skew by up to 0.32 ns in
+run 4.
 
 Budgets
 -------

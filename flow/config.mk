@@ -61,7 +61,7 @@ export BUFFER_PORTS_ARGS      = -buffer_cell sky130_fd_sc_hd__buf_4
 
 # CLOCK TREE
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL            = $(BLOCK_DIR)/clock_trunk.tcl
+export PRE_CTS_TCL            = $(BLOCK_DIR)/clock_tree.tcl
 export POST_CTS_TCL           = $(BLOCK_DIR)/clock.tcl
 # The tree's non-default rule on its root nets left global routing with gcells of 200 tracks
 # of demand at the macro edges.
