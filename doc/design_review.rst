@@ -4,7 +4,10 @@ Design review
 The plan was reviewed before design work in three passes that had only the requirements,
 the plan and the limits, each looking for one kind of fault: ordinary operation, limits and
 mode changes, and the budgets. A second reading of the plan and the requirements later
-added four cases (rows 12 to 15). Each row gives the failing case as it was shown, its
+added four cases (rows 12 to 15). The hand-built core clock tree was reviewed once more
+from the requirements and the specification alone, working the farthest sink, a gate and
+its registers, an SRAM clock pin and a port register through the tree (rows 16 to 27).
+Each row gives the failing case as it was shown, its
 severity, the fix now in the specification, and the test or run that covers it. A run
 named ``test=NAME`` is a run of the top-level testbench.
 
@@ -155,6 +158,99 @@ named ``test=NAME`` is a run of the top-level testbench.
        unit frame has been ended, and its commit bit clears then.
      - ``test=registers``: a stopped camera, a committed disable taken at the frame sync,
        and an alpha write to its corners taken after it
+
+   * - 16
+     - The farthest sink (north-east, near reciprocal pipeline 0) sits below seven cells
+       that cost about 2.0 ns even unloaded. The arms stand at the A/B gap, about 1 mm west
+       of most sinks, so the arm and first-level nets carry 1.2 to 1.6 mm of wire, and the
+       chain comes to 3.8 to 4.4 ns at ss against 3.5.
+     - high
+     - Open. Run 6 keeps the arms at the gap. The next tree runs the trunk from the pin to
+       the centroid of the east column with one repeater, puts the arms there with one west
+       arm for the lanes and west SRAMs, and caps every stage net at about 0.2 pF.
+     - Own clock report on run 6 (``runs/r06_hand_built_tree.rst``), ``signoff/pending``
+   * - 17
+     - At 8 fF every clock buffer from clkbuf_1 to clkbuf_16 takes 0.26 to 0.29 ns at ss, so
+       sizing cannot slow a light subtree. A 16-register gate arrives 0.37 to 0.48 ns before
+       a 330-register gate under the same second-level buffer, and an SRAM clock pin alone
+       on its leaf 0.65 to 0.74 ns early.
+     - high
+     - Open. The next tree offers the clkdlybuf4s cells as sizes at the stand-in and branch
+       positions (one cell in place of a buffer, no chain) and balances top-down, with each
+       first-level target counting its arm's wire.
+     - Own clock report on run 6
+   * - 18
+     - The count and span limits allow nets over the 0.5 ns slew limit at ss: an arm with
+       two first-level buffers 1.6 mm out carries 0.41 to 0.50 pF, a branch with 12 leaves
+       over 500 um 0.31 to 0.41 pF, and a full leaf reaches 0.162 ns at tt against 150 ps.
+     - medium
+     - Open in run 6, where sizing keeps the largest cell when no size meets the slew. The
+       next tree limits each level by net capacitance (0.30 pF for clkbuf_16, 0.12 pF for a
+       leaf) and splits a heavier group.
+     - Sign-off ``electrical`` and ``clocks`` on run 6
+   * - 19
+     - One clkbuf_8 cannot drive the five test muxes if they sit at the lane pins and in the
+       north-east corner (about 5 mm of wire, 0.8 to 1.1 pF) in shift mode.
+     - none
+     - The muxes sit beside the core_clk pin, and their feed is 0.046 pF with 0.14 ns of
+       slew at ss in shift mode. The specification now says where they are.
+     - Run 6 tree database, shift mode at ss
+   * - 20
+     - The 90th-percentile target leaves the slowest tenth of each level late by an amount
+       that nothing bounds, while the farthest subtree still sets the insertion.
+     - medium
+     - Open. The next tree splits the loads of heavy cells to the capacitance limit of
+       row 18 and then targets the level's maximum.
+     - Own clock report on run 6
+   * - 21
+     - Nothing keeps the core_clk port registers within 0.5 ns of their mean. The out_data
+       slice at the east edge lies in a far subtree, and a lone port register near its pin
+       gets a light, early leaf.
+     - medium
+     - Open. The rule is now written in the Budgets table. The next tree balances the port
+       registers as one group.
+     - Sign-off ``clocks`` on run 6
+   * - 22
+     - Sizing from the leaves up fixes each level before the level above changes its input
+       slew, and a cell's delay grows by about 0.4 ns per ns of input slew, so the sized
+       tree can drift by up to about 0.17 ns a resized stage.
+     - low
+     - Open. A second pass from the top with propagated slews is planned with row 17.
+     - Own clock report on run 6
+   * - 23
+     - With about 1.3 ns of PCLK insertion at ss and 0.05 to 0.1 ns from pin to D, the data
+       minus clock arrival at a capture flop could fall below the -1.1 ns hold bound.
+     - medium
+     - None in the tree. The capture flops' hold is timed by sign-off from the pin with the
+       interface's window, and the lane report measures the spread.
+     - Lane report and sign-off ``slack`` on run 6
+   * - 24
+     - The clkbuf_4 stand-in is about 60 ps faster than sdlclkp_4 at ss and even at ff, and
+       the specification named it both as clkbuf_4 and as sized.
+     - low
+     - The stand-in starts as clkbuf_4 and is sized like every other buffer; the
+       specification now says so.
+     - Own clock report on run 6
+   * - 25
+     - A gate is clocked a branch and a leaf ahead of its registers, about 1 ns at ss, so
+       its enable path has about 10.8 ns, not the 11.8 ns of the budget.
+     - low
+     - Written into the core cycle row of the Budgets table. Setup is timed by sign-off.
+     - Sign-off ``slack`` on run 6
+   * - 26
+     - The lockup latches' clock and polarity were not stated, and the shift paths' hold
+       buffers were not mentioned.
+     - low
+     - The specification now names dlxtn on the launching flop's clock and gives the hold
+       buffers by class from the tree stage of run 6.
+     - Scan flush of the final netlist (own check ``scan_shift``) on run 6
+   * - 27
+     - The core_clk sink count (about 9,000 against 12,486), the pin height, the meaning of
+       "within", the sizing sets, how insertion is measured, and the 0.5 ns clock slew,
+       150 ps at tt and 0.5 ns port-register rules were unclear or missing.
+     - low
+     - Corrected in the specification's clock table, Clock tree section and Budgets table.
+     - Reading of the specification
 
 Checked and found to hold, by reasoning in the design review: the half-cycle SRAM read
 (about 5.1 to 5.3 ns left), a prefix adder for the accumulator, the camera capture window

@@ -168,7 +168,8 @@ Clocks, resets and modes
    * - core_clk
      - 12.82 ns (78 MHz)
      - chip PLL, pin on the west edge at the height of S23
-     - about 9,000 flops, 18 SRAM clock pins
+     - 12,486 registers, 10,645 of them behind 237 clock gates, and 18 SRAM clock pins
+       (run 5 placement)
    * - cam_pclk0 .. 3
      - 13.468 ns (74.25 MHz) at most, 45 to 55% duty
      - deserializer, pin in its lane group
@@ -298,7 +299,8 @@ most, because they are the first path from the west feed into the SRAMs.
 Clock tree
 ----------
 
-The core_clk pin is at mid-height of the west edge, beside S23 and clear of the lane groups.
+The core_clk pin is on the west edge at the height of S23 (y about 1,705), clear of the lane
+groups.
 Its 12,504 sinks (run 5 placement) are 1,841 ungated registers, 10,645 registers behind 237
 clock gates, and the 18 SRAM clock pins. Most of them are in the east column (x 1,500 to
 2,250, y 1,000 to 2,750), and the rest lie along S01, S23, W12, W3 and the alpha slot logic.
@@ -335,7 +337,7 @@ host trees. Every core_clk sink sits below the same chain of cells:
      - centroid of its loads
      - at most eight gates or stand-ins within 300 um
    * - gate or stand-in
-     - sdlclkp, or clkbuf_4 for ungated registers
+     - sdlclkp, or a clock buffer for ungated registers (clkbuf_4 before sizing)
      - centroid of its leaves
      - its branch buffers only
    * - branch
@@ -348,7 +350,10 @@ host trees. Every core_clk sink sits below the same chain of cells:
      - at most 20 registers or SRAM clock pins within 120 um
 
 Groups are formed by bisection at the median of the longer side until they meet the count
-and the span. A gate drives only branch buffers beside it, because sdlclkp_4 reaches the
+and the span, where the span is the size of the group's bounding box each way. Groups of
+500 um or less are first split by channel (the band between two SRAM rows, the inside of a
+row, or the east column), since a short net across an SRAM row finds no free track at the
+macro's edge (run 6). A gate drives only branch buffers beside it, because sdlclkp_4 reaches the
 0.5 ns slew limit at about 0.09 pF at ss and cannot drive a long wire. An ungated group gets
 a clkbuf_4 in place of the gate, so that it is neither early nor delayed by a balancing
 chain. The SRAM clock pins hang on leaves like registers, so no macro tree of their own
@@ -369,12 +374,16 @@ about 4.3 ns on placement estimates (run 6 tree stage, against 8.3 ns for the st
 of run 5 on the same estimates), and the 3.5 ns target would need 0.49 ns a stage. The
 estimate is about 7% above the extracted figure (run 5 tree against run 4 routed).
 
-Each cam_pclk tree is built by the tree builder from the lane's clock mux and stays local
-to its lane, so its insertion stays under 3.0 ns. Scan stitching puts a lockup latch
-between the two flops that it joins. The latches are moved beside the flop that drives them
+The five test muxes sit beside the core_clk pin, so their feed is short (0.046 pF and
+0.14 ns of slew at ss in shift mode, run 6 tree stage). Each cam_pclk tree is built by the
+tree builder from the lane's clock mux and stays local to its lane, so its insertion stays
+under 3.0 ns. Scan stitching puts a lockup latch (dlxtn, transparent while the launching
+clock is low) between the two flops that it joins, clocked by the launching flop's clock. The latches are moved beside the flop that drives them
 before the trees are built, because a latch far from the other sinks of its clock got a
 short branch of its own, and lanes 0 and 2 missed their 0.5 ns skew by up to 0.32 ns in
-run 4.
+run 4. Shift paths from one flop's output to the next flop's scan input are short, so they
+take most of the hold buffers (1,794 of the 3,075 at the tree stage of run 6, and 995 on
+functional data inputs).
 
 Budgets
 -------
@@ -386,7 +395,9 @@ Budgets
      - Figure
      - How it closes
    * - core cycle at ss
-     - 12.82 ns less 0.385 uncertainty and 5% derate, about 11.8 ns of logic
+     - 12.82 ns less 0.385 uncertainty and 5% derate, about 11.8 ns of logic; a clock
+       gate's enable path has about 1 ns less, because the gate is clocked a branch and a
+       leaf ahead of its registers
      - scan flops cost about 0.18 ns a path
    * - SRAM read to first register
      - 6.41 ns half cycle less 0.58 clock-to-dout (0.53 typical, 10% derate), 0.385 and
@@ -406,11 +417,15 @@ Budgets
      - 11 core cycles (141 ns) at most
      - per-stage count below, asserted by the testbench
    * - skew
-     - core 0.7 ns with SRAM clock pins, PCLK 0.5 ns per domain
-     - project scripts measure
+     - core 0.7 ns with SRAM clock pins, PCLK 0.5 ns per domain, at ss and ff; the
+       registers at each clock's ports within 0.5 ns of their mean arrival
+     - project scripts and sign-off measure
    * - insertion delay
-     - core 3.5 ns, PCLK 3.0 ns at ss
+     - latest arrival of the clock at a sink, from the pin: core 3.5 ns, PCLK 3.0 ns at ss
      - project scripts measure
+   * - clock slew
+     - 0.5 ns on every pin at ss (the SDC's limit), 150 ps on register clock pins at tt
+     - leaf loads of at most about 0.12 pF
    * - static IR drop
      - 3% per rail (54 mV) with 4 mW per SRAM on top of its Liberty power
      - strap pitch from the drop

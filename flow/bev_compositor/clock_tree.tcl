@@ -53,9 +53,41 @@ proc net_loads { net } {
   return $loads
 }
 
+# Channel of a point: the band between two SRAM rows, the inside of a row (the A/B gap or
+# the west margin), or the east column
+proc channel_of { x y } {
+  if { $x > $::macro_east } {
+    return east
+  }
+  set band 0
+  foreach row $::macro_rows {
+    lassign $row bottom top
+    if { $y >= $top } {
+      incr band
+    } elseif { $y > $bottom } {
+      return row$band
+    }
+  }
+  return band$band
+}
+
 # Recursive bisection at the median of the longer side, until a group has at most max_count
-# sinks and spans at most max_span um each way
+# sinks and spans at most max_span um each way. Groups of 500 um or less are first split by
+# channel, since a short net that crosses an SRAM row has no tracks to do it.
 proc split_sinks { sinks max_count max_span } {
+  if { $max_span <= 500 } {
+    set channels [dict create]
+    foreach sink $sinks {
+      dict lappend channels [channel_of [lindex $sink 1] [lindex $sink 2]] $sink
+    }
+    if { [dict size $channels] > 1 } {
+      set groups {}
+      dict for {channel members} $channels {
+        set groups [concat $groups [split_sinks $members $max_count $max_span]]
+      }
+      return $groups
+    }
+  }
   set span [expr { round($max_span * [[ord::get_db_tech] getDbUnitsPerMicron]) }]
   set xs [lmap sink $sinks { lindex $sink 1 }]
   set ys [lmap sink $sinks { lindex $sink 2 }]
@@ -101,13 +133,28 @@ proc buffer_groups { level master_name prefix sinks max_count max_span } {
 # LOCKUP LATCHES
 # Stitching put each lockup latch halfway between the two flops that it joins, often far from
 # the other sinks of its clock, where the tree gave it a short branch of its own (lanes 0
-# and 2 missed their skew by up to 0.32 ns in run 4). Each goes beside the flop that drives it,
-# which its own clock also clocks.
+# and 2 missed their skew by up to 0.32 ns in run 4). Each goes beside the flop that drives
+# it, found through any repair buffers on the way, which its own clock also clocks.
 foreach inst [$block getInsts] {
-  if { [string match scan_lockup_* [$inst getName]] } {
-    $inst setLocation {*}[[[[[$inst findITerm D] getNet] getFirstOutput] getInst] getLocation]
+  if { ![string match scan_lockup_* [$inst getName]] } continue
+  set driver [[[$inst findITerm D] getNet] getFirstOutput]
+  while { [string match *__buf_* [[[$driver getInst] getMaster] getName]] } {
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+  $inst setLocation {*}[[$driver getInst] getLocation]
+}
+
+# SRAM ROWS
+set ::macro_rows {}
+set ::macro_east 0
+foreach inst [macro_instances sky130_sram_2kbyte_1rw1r_32x512_8 {.}] {
+  set box [$inst getBBox]
+  set ::macro_east [expr { max($::macro_east, [$box xMax]) }]
+  if { [lsearch -exact $::macro_rows [list [$box yMin] [$box yMax]]] < 0 } {
+    lappend ::macro_rows [list [$box yMin] [$box yMax]]
   }
 }
+set ::macro_rows [lsort -integer -index 0 $::macro_rows]
 
 # SINKS OF THE CORE CLOCK PIN
 set pin_net [[$block findBTerm core_clk] getNet]

@@ -1,0 +1,127 @@
+Run 6: a core clock tree built by hand
+======================================
+
+Run 4 missed the core_clk insertion and skew limits by far (7.664 and 2.438 ns at ss,
+extracted, against 3.5 and 0.7), and the stock tree of run 5 read 8.252 and 2.557 ns on
+placement estimates. The cause is in the specification (Clock tree): the tree builder puts
+the gates and SRAM clock pins in one tree and the ungated registers in another, balances the
+two with delay chains, and every gate drives a long wire to its own subtree. Run 6 replaces
+the stock core_clk tree with ``flow/bev_compositor/clock_tree.tcl`` on the placed database
+of run 5 (RTL 49596bb, same outline and placement).
+
+Designs tried
+-------------
+
+Each design was built on the placed database of run 5 in a scratch session, legalized, and
+measured with ``scripts/clock_report.tcl`` on placement estimates, which read about 7% above
+the extracted figure (run 5 tree against run 4 routed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Insertion at ss
+     - Skew at ss
+     - Insertion / skew at ff
+   * - stock tree below a two-buffer trunk (run 5)
+     - 8.252 ns
+     - 2.557 ns
+     -
+   * - A: one tap at the A/B gap, the tree builder below it, each gate driving its own
+       branch buffers at the centroids of their leaves
+     - 6.852 ns
+     - 2.485 ns
+     -
+   * - B: every level built by hand (pin buffer, arms, two distribution levels, gate or
+       stand-in, branch beside the gate, leaf), no sizing
+     - 4.238 ns
+     - 1.445 ns
+     -
+   * - B with sizing to a 90th-percentile target each level (run 6 tree stage)
+     - 4.336 ns
+     - 1.345 ns
+     - 1.728 / 0.557 ns
+   * - B with sizing to the 95th percentile and tighter spans
+     - 4.509 ns
+     - 1.724 ns
+     - 1.781 / 0.699 ns
+
+Design A failed at the gates. A gate with 8 branches carried 0.43 pF and took 1.74 ns with
+1.9 ns of slew, because sdlclkp_4 reaches the 0.5 ns slew limit at about 0.09 pF at ss. In
+design B each gate drives only branch buffers beside it, and no level is left to the tree
+builder. Its spread is set by the loads: the arms and first-level buffers that reach the
+far east column and S01 carry 0.33 to 0.35 pF and take 0.77 to 0.83 ns each, against 0.22
+to 0.31 ns for lightly loaded cells near the pin. Sizing narrowed the bulk of the arrivals
+from 2.9 to 4.1 ns to 3.3 to 4.2 ns, but a light subtree cannot be slowed, since every
+clock buffer takes about the same 0.26 to 0.29 ns at a few femtofarads.
+
+Arrivals of the 12,504 core_clk sinks at ss on placement estimates, by 0.1 ns bin, for B
+with sizing::
+
+    2.9:1 3.0:84 3.1:120 3.2:83 3.3:347 3.4:408 3.5:667 3.6:1320 3.7:1635 3.8:2444
+    3.9:2655 4.0:1870 4.1:721 4.2:133 4.3:34
+
+The sizing pass first used ``replace_cell`` with a cell of one library, which timed the slow
+corner with the fast cell, and then judged each level with the estimated wires of the level
+below dropped by the swaps. Both gave sizes that did not follow their loads (one first-level
+buffer became clkbuf_1 on 0.36 pF). The pass now swaps the master in the database and renews
+the estimate before each level.
+
+Tree stage
+----------
+
+The flow's tree stage of run 6 (commit 1dd4dd2) built the tree, split every signal net at
+500 um (1,285 buffers, 1,771 cells resized, against 2,111 slew misses with a 20% margin),
+and repaired timing with the 0.15 ns hold margin. The 0.15 ns margin covers the gap between
+placement estimates with both corners loaded and sign-off's extracted, one-corner timing,
+which was 0.14 ns on hold into sampler 2 in run 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run 5 (stock tree)
+     - Run 6 (tree by hand)
+   * - hold endpoints before repair
+     -
+     - 3,490
+   * - hold buffers
+     - 6,017
+     - 3,075
+   * - on scan data inputs (SCD)
+     -
+     - 1,794
+   * - on functional data inputs (D)
+     -
+     - 995
+   * - on logic inside paths, SRAM inputs
+     -
+     - 286
+
+The scan shift paths, from one flop's output to the next flop's scan input, are short and
+take most of the hold buffers. The largest groups feed the homography and register units
+of units 0 and 1.
+
+Camera trees on the same estimates at ss: lanes 0, 2 and 3 still missed 0.5 ns of skew
+(0.653, 0.512 and 0.531 ns) with a lockup latch or a capture flop earliest. The move of
+each lockup latch beside its driving flop stopped at a repair buffer on the way, so the
+latch stayed near that buffer; the script now follows the chain to the flop.
+
+Global routing after the first tree stage ended with 146 overflows on met3 and met4
+(GRT-0116). The last congestion report names short clock nets of the tree, such as a
+second-level net, with loads on both sides of SRAM row 2, crossing the top edge of its
+macro B where the gcells have no free vertical track. Groups of 500 um or less are now split by channel (the band between two SRAM rows,
+the inside of a row, or the east column) before the bisection, and the tree stage and
+routing run again.
+
+Review
+------
+
+The specification's tree was reviewed once from the requirements and the specification
+alone (design review, rows 16 to 27). It found that seven cells cannot meet 3.5 ns at ss
+from arms 1 mm west of the sink mass, that sizing cannot slow light subtrees, and that the
+count and span limits allow nets over the 0.5 ns slew limit. Those fixes are planned for
+the next tree and are not in run 6.
+
+Not run yet when this record was written: detailed routing, the ECO stage, the GDS, the
+sign-off run and the own checks on the routed run 6.
