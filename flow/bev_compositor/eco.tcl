@@ -70,6 +70,11 @@ foreach pin_name $faults {
 }
 
 # SLEW, CAPACITANCE AND HOLD
+# This session has not read the flow's list of cells to avoid, and in run 5 the resizer took
+# clkbuf_1 as a wire repeater. One on 0.21 pF of wire cost an SRAM read path 3.2 ns. Clock
+# cells are kept out of signal repair.
+set_dont_use $::env(DONT_USE_CELLS)
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__clkbuf_* */sky130_fd_sc_hd__clkinv* */sky130_fd_sc_hd__clkdlybuf*}]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.0 -verbose
 
