@@ -53,11 +53,21 @@ from a report, a review or a failing test.
      - 0 routing, 0 DRC (metal fill missing from GDS)
      - 1.194 mm2 of cells, 46.0%
    * - 5, outline of RTL freeze
-     - 49596bb (RTL), 6d6b6df (flow)
-     - detailed routing with filler cells
-     - +0.49 (flow estimate)
-     - 
-     - +0.15 (flow estimate)
+     - 49596bb (RTL), 7a4468f (flow)
+     - ECO, GDS and a whole sign-off run, SIGNOFF FAIL (slack, electrical, clocks open)
+     - -1.234 (ss, alpha SRAM read behind an ECO clkbuf_1)
+     - -3.714
+     - +0.031
      - 0
-     - 0 routing, DRC not run
-     - 1.196 mm2 of cells, 45.1%
+     - 0 routing, DRC and LVS clean without metal fill
+     - 1.106 mm2 of cells (sign-off), 45.1%
+   * - 6, clock tree by hand
+     - 49596bb (RTL), fb59983 (flow)
+     - clock tree and global routing; the first global routing overflowed and the second
+       stopped in antenna repair (GRT-0232)
+     - 
+     - 
+     - 
+     - 0 after the channel split, then congestion after 1,944 diodes
+     - not routed
+     - 

@@ -80,21 +80,23 @@ repair_timing -hold -hold_margin 0.05 -setup_margin 0.0 -verbose
 
 # PLACEMENT
 # Cells that the ECO left alone are locked, so that only new and resized cells move.
+# Each locked cell gets its own status back afterwards, so the SRAMs stay FIRM (run 5 left
+# them PLACED).
 set changed {}
+set statuses [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { [dict exists $before $name]
        && [dict get $before $name] == [list [[$inst getMaster] getName] {*}[$inst getLocation]] } {
+    dict set statuses $name [$inst getPlacementStatus]
     $inst setPlacementStatus LOCKED
   } else {
     lappend changed $inst
   }
 }
 detailed_placement
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] == "LOCKED" } {
-    $inst setPlacementStatus PLACED
-  }
+dict for {name status} $statuses {
+  [$block findInst $name] setPlacementStatus $status
 }
 puts "eco: [llength $changed] new or changed cells"
 
