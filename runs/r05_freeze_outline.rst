@@ -104,3 +104,4 @@ The own checks on the same database (``PARASITICS`` from this sign-off run):
   FIRM, because the ECO locked the unchanged cells for legalization and then set every
   locked cell to PLACED. The ECO now restores each cell's own status.
 - ``four_state`` PASS.
+- ``scan_shift`` PASS: 8 chains, 28,480 bits over 5,308 cycles of the final netlist.

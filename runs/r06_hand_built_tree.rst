@@ -114,6 +114,14 @@ macro B where the gcells have no free vertical track. Groups of 500 um or less a
 the inside of a row, or the east column) before the bisection, and the tree stage and
 routing run again.
 
+The second global routing converged with no overflow, and then the stock antenna repair
+stopped with GRT-0232 (routing congestion too high) after three rounds had put in 1,544,
+317 and 83 diodes. A check of the same global routes in a scratch session found 1,272 nets
+with antenna faults: 1,006 on met3 side area, 807 of them signal nets split by repair
+buffers, 335 other signal nets and 130 nets of the new tree. Antenna repair after global
+routing is now off, and the detailed router's five rounds and the ECO stage repair them on
+the routed wires.
+
 Review
 ------
 

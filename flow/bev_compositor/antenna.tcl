@@ -1,6 +1,5 @@
 # ANTENNAS
-# The stock repair after global routing works to the exact ratio, and rerouted long nets then
-# broke the rule again in detailed routing. A second pass with 30% margin leaves them room.
-repair_antennas -iterations 5 -ratio_margin 30
-check_placement -verbose
-check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_margin.log
+# Repair after global routing is left to the detailed router's rounds and the ECO stage. In
+# run 6 the 1,944 diodes that it put in after global routing left no room to route them
+# (GRT-0232). Run 4 had repaired here with a 30% margin. The count is still written down.
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
