@@ -10,32 +10,35 @@ to the frame-store writer. The block is one flat level with nine
 
 <img src="runs/r04_routed.png" alt="Routed layout, filler cells hidden" width="320">
 
-The block is **not signed off**. Run 4 took it to GDS and through a whole sign-off run,
-whose verdict is SIGNOFF FAIL: hold, slew, antennas, the core clock tree and a metal-fill
-mismatch in the GDS are open, and each miss stands in `signoff/pending` with its figure.
-RTL freeze is declared at commit 49596bb. The outline derived from run 4's routed cell area
-(2,375 x 3,800 um) is in the flow, and run 5 routed the frozen RTL at it with 45.1%
-utilization and no routing violation. Its ECO stage, GDS and sign-off run are the next
-work.
+The block is **not signed off**. The last whole sign-off run (run 5, RTL of commit 49596bb
+at the outline of RTL freeze, with the ECO stage) gave SIGNOFF FAIL with three checks open:
+setup at ss misses 1.234 ns on 15 alpha SRAM read paths behind a weak repeater that the ECO
+put in, 2,225 pins exceed the slew limit at ss, and the stock clock tree leaves the core_clk
+port registers 0.775 ns from their mean. Structure, antennas, DRC and LVS pass, and hold
+holds at every corner. The core clock tree is now built by hand (run 6): on placement
+estimates it cuts core_clk insertion from 8.25 to 4.34 ns and skew from 2.56 to 1.35 ns at
+ss, still over the 3.5 and 0.7 ns targets. Run 6 had not reached sign-off when this was
+written. Every miss stands in `signoff/pending` with its figure.
 
 ## Targets
 
-Figures come from run 4 (RTL of commit 49596bb, flow of commit 6f4de0d) unless the row says
-otherwise. "Run N" is a record in `runs/`.
+Figures come from run 5 (RTL of commit 49596bb, flow of commit 7a4468f, whole sign-off
+run) unless the row says otherwise. "Run N" is a record in `runs/`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core clock | 12.82 ns at ss, hold at ff | setup +0.319 ns at ss; hold -0.146 ns at ss, -0.053 ns at ff (4 to 8 endpoints) | run 4, sign-off |
-| camera and host clocks | 13.468 ns, 20 ns | met at every corner in both modes | run 4, sign-off |
+| core clock | 12.82 ns at ss, hold at ff | setup -1.234 ns at ss (15 alpha SRAM read paths behind an ECO clkbuf_1); hold +0.031 ns | run 5, sign-off |
+| camera and host clocks | 13.468 ns, 20 ns | met at every corner in both modes | run 5, sign-off |
 | throughput | at most 2.0 core cycles a pixel per unit | 2.0 | `test=workload` |
-| size | planned 38,000 cells | 88,857 cells from the flow's synthesis | run 4, sign-off |
-| outline | 1.6:1, long side west, 45% utilization | derived for RTL freeze from run 4: 2,375 x 3,800 um (9,025,000 um2), routed at 45.1% | run 5, `scripts/check_floorplan.tcl` |
-| skew | core 0.7 ns, each PCLK 0.5 ns | core 2.438 ns at ss, 0.857 ns at ff; PCLK 0.109 to 0.817 ns at ss (lanes 0 and 2 over) | run 4, `scripts/clock_report.tcl` |
-| insertion delay | core 3.5 ns, PCLK 3.0 ns | core 7.664 ns at ss, 2.773 ns at ff; PCLK at most 2.868 ns | run 4, `scripts/clock_report.tcl` |
-| camera capture spread | 0.8 ns per lane at ss and ff | at most 0.258 ns at ss, 0.018 ns at ff | run 4, `scripts/lane_report.tcl` |
-| static IR drop | 3% per rail, 4 mW per SRAM added | 0.09% with the supplies fed over every met5 pin shape; the edge-fed case is not run | run 4, sign-off |
+| size | planned 38,000 cells | 88,857 cells from the flow's synthesis | run 5, sign-off |
+| outline | 1.6:1, long side west, 45% utilization | 2,375 x 3,800 um (9,025,000 um2), 45.1% after routing | run 5, `scripts/check_floorplan.tcl` |
+| skew | core 0.7 ns, each PCLK 0.5 ns | core 2.627 ns at ss, 0.947 ns at ff (stock tree); tree by hand 1.345 ns at ss, 0.557 ns at ff on placement estimates; PCLK lanes 0 and 2 0.836 and 0.779 ns at ss | run 5 extracted, run 6 tree stage, `scripts/clock_report.tcl` |
+| insertion delay | core 3.5 ns, PCLK 3.0 ns | core 8.145 ns at ss (stock tree); tree by hand 4.336 ns at ss, 1.728 ns at ff on placement estimates; PCLK at most 2.818 ns | run 5 extracted, run 6 tree stage |
+| camera capture spread | 0.8 ns per lane at ss and ff | lane 1 1.309 ns at ss, the others at most 0.271 ns; at most 0.386 ns at ff | run 5, `scripts/lane_report.tcl` |
+| static IR drop | 3% per rail, 4 mW per SRAM added | 0.37% (VDD) and 0.38% (VSS), fed at the met5 strap ends on the west and east edges | run 5, sign-off |
+| power | | 122.5 mW on the workload at tt | run 5, sign-off |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20; both survivors proved equivalent | `make test`, `make mutant-proofs` |
-| scan | full scan, 8 chains stitched by location | 13,979 flops in 8 chains (1,743 to 1,748), 5 lockup latches, shift flush passes on the final netlist | run 4, `scripts/scan_shift.sh` |
+| scan | full scan, 8 chains stitched by location | 8 chains, 28,480 bits flushed through the final netlist | run 5, `scripts/scan_shift.sh` |
 | coverage | 90% of lines and branches | 99.7% of lines, 99.3% of branches | `make test` |
 
 ## Build and test
@@ -65,8 +68,16 @@ own (clock insertion and skew, camera capture spread, utilization over the core 
 keep-out, the four-state run and the scan shift simulation), their misses stand in
 `signoff/pending` under keys without a colon. Known weaknesses of the own checks: the
 four-state run misses a register without reset whose next value does not depend on its own
-state, since the clocks run during reset; the IR drop is judged only with the supplies fed
-over every met5 pin shape.
+state, since the clocks run during reset; the lane report of run 5 found lane 1 late on one
+data bit, not yet traced; current density in the grid is judged by no check (specification,
+Static drop).
+
+`make handoff` writes the hand-off views (GDS, LEF, Liberty for both modes at ss, tt and ff,
+SPEF, SDC, netlist, pin order and lane report) from the final routed database into
+`build/handoff/`, and `make handoff-check` checks the LEF, the pin order and the Liberty
+arcs against the routed block (integration notes). The Liberty views carry no derate,
+because the timing-model writer ignores it. `make power-sources` rewrites the IR feed points
+in `signoff/bev_compositor.power_sources.toml` from the routed database.
 
 The project needs these installed tools, read in place:
 
