@@ -105,3 +105,9 @@ The own checks on the same database (``PARASITICS`` from this sign-off run):
   locked cell to PLACED. The ECO now restores each cell's own status.
 - ``four_state`` PASS.
 - ``scan_shift`` PASS: 8 chains, 28,480 bits over 5,308 cycles of the final netlist.
+
+``make handoff`` and ``make handoff-check`` on the same database wrote every view (GDS,
+LEF, netlist, pin order, lane report, SDC for both modes, SPEF and Liberty for both modes at
+ss, tt and ff) in about four minutes on six threads, and the eight view checks passed
+(LEF against the database, pin order against the LEF, and six Liberty views against timing
+of the routed block at their corner and mode).
