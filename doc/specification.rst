@@ -248,6 +248,19 @@ overflowed when filled with logic.
   macro grid over each SRAM's met4 supply pins and supply pins on met5 at the west and east
   edges. IR drop is judged with the feed at those pins.
 
+Placement by unit (run 5, placed database). The placer puts each unit's homography, register
+file and seam logic in the east column (x 1,700 to 2,150), beside the output arbiter at the
+east edge (x 2,160 to 2,240) and reciprocal pipeline 0 (x 1,560 to 1,750, y 1,000 to
+1,750), with which they trade data every cycle. The samplers straddle their channel and
+the column (29 to 56% of their area east of x 1,526), the lanes stay at the west end of
+their write channels (4% east), and the alpha store's logic sits 1 mm north-east of its
+SRAM. The south-east band and the north-west hold little, because nothing there connects
+to them. The placement stands: fencing the units into S01 and S23 would stretch the
+per-cycle nets to the arbiter and the reciprocal pipeline across up to 1.4 mm, and the
+farthest core_clk sinks would still lie in the column by the arbiter. The long nets that
+remain are split at 500 um before timing repair (Clock tree and run 6). Fences were not
+tried.
+
 Static drop. The grid is sized for about 115 mW at 1.8 V: nine SRAMs at 4.3 mW of Liberty
 power plus the 4 mW each that the limits add (75 mW), and about 40 mW of logic. That is
 64 mA over 7.7 mm2, or 8.3 mA/mm2 on average. A met5 strap of width w at pitch p, fed from
