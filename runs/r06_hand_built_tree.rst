@@ -45,6 +45,11 @@ the extracted figure (run 5 tree against run 4 routed).
      - 4.509 ns
      - 1.724 ns
      - 1.781 / 0.699 ns
+   * - C1: B with the clkdlybuf4s cells among the sizes at every level above the leaves,
+       one first-level buffer an arm, and the level's maximum as the target
+     - stopped
+     -
+     -
 
 Design A failed at the gates. A gate with 8 branches carried 0.43 pF and took 1.74 ns with
 1.9 ns of slew, because sdlclkp_4 reaches the 0.5 ns slew limit at about 0.09 pF at ss. In
@@ -53,7 +58,10 @@ builder. Its spread is set by the loads: the arms and first-level buffers that r
 far east column and S01 carry 0.33 to 0.35 pF and take 0.77 to 0.83 ns each, against 0.22
 to 0.31 ns for lightly loaded cells near the pin. Sizing narrowed the bulk of the arrivals
 from 2.9 to 4.1 ns to 3.3 to 4.2 ns, but a light subtree cannot be slowed, since every
-clock buffer takes about the same 0.26 to 0.29 ns at a few femtofarads.
+clock buffer takes about the same 0.26 to 0.29 ns at a few femtofarads. Design C1 offered
+delay cells to slow them and aimed every level at its slowest cell. One first-level cell
+reached no less than 5.2 ns below its input, the level's target followed it, and the trial
+was stopped.
 
 Arrivals of the 12,504 core_clk sinks at ss on placement estimates, by 0.1 ns bin, for B
 with sizing::
