@@ -45,6 +45,15 @@ the extracted figure (run 5 tree against run 4 routed).
      - 4.509 ns
      - 1.724 ns
      - 1.781 / 0.699 ns
+   * - B with short groups split by channel, lockup latches beside their flops (run 6 as
+       routed)
+     - 4.427 ns
+     - 1.429 ns
+     - 1.712 / 0.536 ns
+   * - C2: as run 6, with the clkdlybuf4s cells among the sizes of branches and stand-ins
+     - 6.384 ns
+     - 2.933 ns
+     - 2.417 / 1.087 ns
    * - C1: B with the clkdlybuf4s cells among the sizes at every level above the leaves,
        one first-level buffer an arm, and the level's maximum as the target
      - stopped
@@ -61,7 +70,9 @@ from 2.9 to 4.1 ns to 3.3 to 4.2 ns, but a light subtree cannot be slowed, since
 clock buffer takes about the same 0.26 to 0.29 ns at a few femtofarads. Design C1 offered
 delay cells to slow them and aimed every level at its slowest cell. One first-level cell
 reached no less than 5.2 ns below its input, the level's target followed it, and the trial
-was stopped.
+was stopped. Design C2 offered them at the branches and stand-ins only, with the 90th
+percentile as before, and came out far worse (6.384 ns and 2.933 ns), so the delay cells
+are not taken up as they stand.
 
 Arrivals of the 12,504 core_clk sinks at ss on placement estimates, by 0.1 ns bin, for B
 with sizing::
@@ -110,10 +121,15 @@ The scan shift paths, from one flop's output to the next flop's scan input, are 
 take most of the hold buffers. The largest groups feed the homography and register units
 of units 0 and 1.
 
-Camera trees on the same estimates at ss: lanes 0, 2 and 3 still missed 0.5 ns of skew
-(0.653, 0.512 and 0.531 ns) with a lockup latch or a capture flop earliest. The move of
-each lockup latch beside its driving flop stopped at a repair buffer on the way, so the
-latch stayed near that buffer; the script now follows the chain to the flop.
+Camera trees on the same estimates at ss: at the first tree stage lanes 0, 2 and 3 missed
+0.5 ns of skew (0.653, 0.512 and 0.531 ns) with a lockup latch or a capture flop earliest.
+The move of each lockup latch beside its driving flop had stopped at a repair buffer on the
+way. With the script following the chain to the flop, run 6 as routed reads 0.538, 0.238,
+0.162 and 0.531 ns at ss for lanes 0 to 3, and 0.066 to 0.199 ns at ff. Lanes 0 and 3 now
+have their capture flop vsync_last earliest, on a short branch of the tree builder's own.
+
+The tree stage as routed (commit fb59983) put in 1,291 buffers on long nets and 3,293 hold
+buffers for 3,878 endpoints.
 
 Global routing after the first tree stage ended with 146 overflows on met3 and met4
 (GRT-0116). The last congestion report names short clock nets of the tree, such as a
