@@ -98,8 +98,9 @@ The own checks on the same database (``PARASITICS`` from this sign-off run):
   0.947 ns at ff; lanes 0 and 2 miss 0.5 ns of PCLK skew (0.836 and 0.779 ns at ss).
 - ``lane_report`` FAIL: lane 1 spreads 1.309 ns at ss (limit 0.8), 0.386 ns at ff, between
   capture_vsync (-0.661 ns) and capture_data[1] (+0.648 ns); the other lanes stay within
-  0.271 ns. The late data bit was not traced further; the ECO's repair on the camera inputs
-  is the first suspect.
+  0.271 ns. The late bit has two dlygate4sd3_1 hold buffers between its pin and the capture
+  flop (0.99 and 0.97 ns at ss), which hold repair put on that bit alone, so the lane's
+  bits no longer arrive together.
 - ``floorplan`` FAIL: utilization 45.1%, but the nine SRAMs came back PLACED rather than
   FIRM, because the ECO locked the unchanged cells for legalization and then set every
   locked cell to PLACED. The ECO now restores each cell's own status.
