@@ -118,13 +118,43 @@ dict for {name net} $touched {
   }
 }
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+
+# DETAILED ROUTING
+# The router can stop on a pin without an access point on a net that the ECO left alone
+# (DRT-1231, run 6). The error names the pin only in the log, so the pin is read from there;
+# the nets of its cell lose their wires, and the route runs again.
+proc eco_route {} {
+  for { set attempt 0 } { $attempt < 4 } { incr attempt } {
+    if { ![catch { detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 } message] } {
+      return
+    }
+    set log [open $::env(LOG_DIR)/5_4_eco.log]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $log]]
+    close $log
+    if { ![string match *DRT-1231* $message] || [llength $pins] == 0 } {
+      error $message
+    }
+    set pin_name [lindex $pins end]
+    set inst [[ord::get_db_block] findInst [string range $pin_name 0 [expr { [string last / $pin_name] - 1 }]]]
+    puts "eco: $pin_name has no access point, its cell's nets are routed again"
+    global_route -start_incremental
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+  }
+  error "eco: detailed routing still stops on pins without access points"
+}
+eco_route
 
 # Rerouted long nets can break the antenna rule again: on run 4's database 41 nets did.
 set round 0
 while { [check_antennas] > 0 && $round < 3 } {
   repair_antennas
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+  eco_route
   incr round
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_after.log
