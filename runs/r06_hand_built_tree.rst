@@ -146,6 +146,18 @@ buffers, 335 other signal nets and 130 nets of the new tree. Antenna repair afte
 routing is now off, and the detailed router's five rounds and the ECO stage repair them on
 the routed wires.
 
+Routing
+-------
+
+With antenna repair left to the detailed router, global routing took 16 minutes with no
+overflow, and detailed routing 61 minutes on 8 threads: 0 violations, then antenna rounds
+of 1,090, 6, 1 and 0 nets (5.44 m of wire). The ECO stage then found no SRAM pin with an
+antenna fault, 363 slew and 4 capacitance misses on extracted parasitics (with a 10%
+margin), resized 255 cells, put in 34 buffers, and found no hold miss. Its detailed route
+stopped on a pin without an access point (DRT-1231, the reset pin of
+u_unit3.u_regs.overrun_count[0]) on a net that the ECO had not touched. The ECO now reads the
+pin from its log, reroutes that cell's nets and routes again.
+
 Review
 ------
 
@@ -155,5 +167,5 @@ from arms 1 mm west of the sink mass, that sizing cannot slow light subtrees, an
 count and span limits allow nets over the 0.5 ns slew limit. Those fixes are planned for
 the next tree and are not in run 6.
 
-Not run yet when this record was written: detailed routing, the ECO stage, the GDS, the
-sign-off run and the own checks on the routed run 6.
+Not run yet when this record was written: the ECO stage to its end, the GDS, the sign-off
+run and the own checks on the routed run 6.

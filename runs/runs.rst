@@ -63,11 +63,10 @@ from a report, a review or a failing test.
      - 1.106 mm2 of cells (sign-off), 45.1%
    * - 6, clock tree by hand
      - 49596bb (RTL), fb59983 (flow)
-     - clock tree and global routing; the first global routing overflowed and the second
-       stopped in antenna repair (GRT-0232)
+     - detailed routing; the ECO's route stopped on DRT-1231 and runs again
      - 
      - 
      - 
-     - 0 after the channel split, then congestion after 1,944 diodes
-     - not routed
+     - 0 (after the channel split and with antenna repair left to the router)
+     - 0 routing violations, 0 antenna nets before the ECO
      - 
