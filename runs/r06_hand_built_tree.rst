@@ -169,3 +169,12 @@ the next tree and are not in run 6.
 
 Not run yet when this record was written: the ECO stage to its end, the GDS, the sign-off
 run and the own checks on the routed run 6.
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit 59145e7, with an empty home and 7 cores while run 6
+routed on the other 8, passed in 30 minutes 50 seconds, about 11 minutes over the 20 that
+CI should take. Most of it is the mutant check of ``make test`` (857 s on 2 cores when run
+alone this session) and global placement of the flow through placement; the steps were not
+timed one by one.
