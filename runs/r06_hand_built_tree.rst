@@ -175,6 +175,7 @@ CI
 
 ``.ci/run`` on a clean clone of commit 59145e7, with an empty home and 7 cores while run 6
 routed on the other 8, passed in 30 minutes 50 seconds, about 11 minutes over the 20 that
-CI should take. Most of it is the mutant check of ``make test`` (857 s on 2 cores when run
-alone this session) and global placement of the flow through placement; the steps were not
-timed one by one.
+CI should take. The mutant check of ``make test`` took 321 s, and sign-off notes that the
+eight bench runs now take 41 s in all, just over the 40 s beyond which its gate-level and
+mutant checks slow down; the soft-reset sweep added about 1 s. The flow through global
+placement takes most of the rest; its steps were not timed one by one.
