@@ -17,8 +17,9 @@ put in, 2,225 pins exceed the slew limit at ss, and the stock clock tree leaves 
 port registers 0.775 ns from their mean. Structure, antennas, DRC and LVS pass, and hold
 holds at every corner. The core clock tree is now built by hand (run 6): on placement
 estimates it cuts core_clk insertion from 8.25 to 4.34 ns and skew from 2.56 to 1.35 ns at
-ss, still over the 3.5 and 0.7 ns targets. Run 6 had not reached sign-off when this was
-written. Every miss stands in `signoff/pending` with its figure.
+ss, still over the 3.5 and 0.7 ns targets. Run 6 routed the new tree with no overflow and
+no routing or antenna violation, and had not reached sign-off when this was written. Every
+miss stands in `signoff/pending` with its figure.
 
 ## Targets
 
