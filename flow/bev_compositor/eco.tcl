@@ -118,47 +118,39 @@ dict for {name net} $touched {
   }
 }
 global_route -end_incremental
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
 
 # DETAILED ROUTING
-# The router can stop on a pin without an access point on a net that the ECO left alone
-# (DRT-1231, run 6). The error names the pin only in the log, so the pin is read from there;
-# the nets of its cell lose their wires, and the route runs again.
-proc eco_route {} {
-  for { set attempt 0 } { $attempt < 4 } { incr attempt } {
-    if { ![catch { detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 } message] } {
-      return
-    }
-    set log [open $::env(LOG_DIR)/5_4_eco.log]
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $log]]
-    close $log
-    if { ![string match *DRT-1231* $message] || [llength $pins] == 0 } {
-      error $message
-    }
-    set pin_name [lindex $pins end]
-    set inst [[ord::get_db_block] findInst [string range $pin_name 0 [expr { [string last / $pin_name] - 1 }]]]
-    puts "eco: $pin_name has no access point, its cell's nets are routed again"
-    global_route -start_incremental
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] != "NULL" } {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    global_route -end_incremental
+# Detailed routing, antenna rounds and fill run in eco_route.tcl, in a session of its own for
+# each attempt. The router can stop on a pin without an access point on a net that the ECO left
+# alone (DRT-1231, run 6). A second detailed_route in the session that stopped rerouted the
+# whole block (42,982 violations after its first pass, against 2,125 when it stopped), so each
+# attempt starts again from the placed database in a new session, with the cells named so far
+# freed of their wires. The error names the pin only in the log, so the pin is read from there.
+set free_cells {}
+for { set attempt 0 } { 1 } { incr attempt } {
+  set ::env(ECO_FREE_CELLS) $free_cells
+  set route_log $::env(LOG_DIR)/5_4_eco_route_$attempt.log
+  puts "eco: routing attempt $attempt, cells freed: [llength $free_cells]"
+  set failed [catch {
+    exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) \
+      $::env(BLOCK_DIR)/eco_route.tcl > $route_log 2>@1
+  } message]
+  if { !$failed } {
+    puts "eco: routed in attempt $attempt ($route_log)"
+    break
   }
-  error "eco: detailed routing still stops on pins without access points"
+  set log [open $route_log]
+  set pins [regexp -all -inline -- {Pin (\S+) does not have access point} [read $log]]
+  close $log
+  if { [llength $pins] == 0 } {
+    error "eco: routing stopped, see $route_log: $message"
+  }
+  set pin_name [lindex $pins end]
+  set cell [string range $pin_name 0 [expr { [string last / $pin_name] - 1 }]]
+  if { $attempt >= 3 || [lsearch -exact $free_cells $cell] >= 0 } {
+    error "eco: detailed routing still stops on $pin_name without an access point"
+  }
+  puts "eco: $pin_name has no access point, its cell's nets are routed again"
+  lappend free_cells $cell
 }
-eco_route
-
-# Rerouted long nets can break the antenna rule again: on run 4's database 41 nets did.
-set round 0
-while { [check_antennas] > 0 && $round < 3 } {
-  repair_antennas
-  eco_route
-  incr round
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_after.log
-filler_placement $::env(FILL_CELLS)
-global_connect
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
