@@ -64,9 +64,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(BLOCK_DIR)/clock_tree.tcl
 export POST_CTS_TCL           = $(BLOCK_DIR)/clock.tcl
 # The tree's non-default rule on its root nets left global routing with gcells of 200 tracks
-# of demand at the macro edges.
+# of demand at the macro edges. Leaves of 31 sinks reached 0.17 ns of clock slew at tt on
+# lane 1 (run 6), so a leaf takes 20, as in the core tree.
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 600 \
-                                -sink_clustering_size 30 -sink_clustering_max_diameter 100 -apply_ndr none
+                                -sink_clustering_size 20 -sink_clustering_max_diameter 100 -apply_ndr none
 export HOLD_SLACK_MARGIN      = 0.15
 export SETUP_SLACK_MARGIN     = 0.0
 

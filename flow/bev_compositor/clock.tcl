@@ -3,6 +3,44 @@
 # The stock script has dropped SDC_FILE by now, so the path comes as FLOW_SDC.
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
+
+# LONE REGISTERS ON UPPER TREE NETS
+# The tree builder hangs a register that stands apart from the rest of its clock straight on
+# an upper net of the tree. In run 6 the vsync capture flops of lanes 0 and 3 sat on the
+# first-level nets of their PCLK trees, with 0.67 and 0.36 ns of clock slew at tt and the
+# earliest arrival of the lane. Each such register gets a leaf buffer of its own beside it.
+# The tree builder's dummy loads drive nothing and do not count as buffers.
+set block [ord::get_db_block]
+set lone {}
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" || ![string match clknet_* [$net getName]] } continue
+  set buffers 0
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } continue
+    set master [[[$iterm getInst] getMaster] getName]
+    if { [string match *__clkbuf_* $master] && [[[$iterm getInst] findITerm X] getNet] ne "NULL" } {
+      incr buffers
+    } elseif { [string match *__sdf* $master] || [string match *__df* $master] || [string match *__dlx* $master] } {
+      lappend registers $iterm
+    }
+  }
+  if { $buffers > 0 } {
+    set lone [concat $lone $registers]
+  }
+}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set index 0
+foreach iterm $lone {
+  set inst [$iterm getInst]
+  lassign [$inst getLocation] x y
+  puts "clock: [$inst getName] gets a leaf of its own"
+  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 \
+    -load_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] \
+    -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+    -buffer_name clock_lone_leaf$index -net_name clock_lone_leaf_net$index
+  incr index
+}
 estimate_parasitics -placement
 
 # LONG NETS
