@@ -390,7 +390,12 @@ estimate is about 7% above the extracted figure (run 5 tree against run 4 routed
 The five test muxes sit beside the core_clk pin, so their feed is short (0.046 pF and
 0.14 ns of slew at ss in shift mode, run 6 tree stage). Each cam_pclk tree is built by the
 tree builder from the lane's clock mux and stays local to its lane, so its insertion stays
-under 3.0 ns. Scan stitching puts a lockup latch (dlxtn, transparent while the launching
+under 3.0 ns. Its leaves take at most 20 sinks, as in the core tree, because leaves of 31
+sinks reached 0.17 ns of clock slew at tt on lane 1 (run 6). The tree builder hangs a
+register that stands apart from the rest of its clock straight on an upper net of the
+tree, as it did with the vsync capture flops of lanes 0 and 3 (0.67 and 0.36 ns of clock
+slew at tt in run 6, and the earliest arrivals of those lanes), so after the tree is built
+each such register gets a clkbuf_4 leaf of its own beside it. Scan stitching puts a lockup latch (dlxtn, transparent while the launching
 clock is low) between the two flops that it joins, clocked by the launching flop's clock. The latches are moved beside the flop that drives them
 before the trees are built, because a latch far from the other sinks of its clock got a
 short branch of its own, and lanes 0 and 2 missed their 0.5 ns skew by up to 0.32 ns in

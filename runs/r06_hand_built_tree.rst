@@ -59,6 +59,12 @@ the extracted figure (run 5 tree against run 4 routed).
      - stopped
      -
      -
+   * - C3: run 6 tree, then delay cells at the input of each subtree whose earliest sink
+       is more than 0.55 ns ahead of the latest, at the highest cell where none of its own
+       sinks passes the latest, two passes (36 cells)
+     - 4.848 ns
+     - 1.019 ns
+     - 1.888 / 0.404 ns
 
 Design A failed at the gates. A gate with 8 branches carried 0.43 pF and took 1.74 ns with
 1.9 ns of slew, because sdlclkp_4 reaches the 0.5 ns slew limit at about 0.09 pF at ss. In
@@ -72,7 +78,11 @@ delay cells to slow them and aimed every level at its slowest cell. One first-le
 reached no less than 5.2 ns below its input, the level's target followed it, and the trial
 was stopped. Design C2 offered them at the branches and stand-ins only, with the 90th
 percentile as before, and came out far worse (6.384 ns and 2.933 ns), so the delay cells
-are not taken up as they stand.
+are not taken up as they stand. Design C3 trimmed the early subtrees after sizing. Skew
+fell by 0.41 ns against run 6 as routed, but insertion rose by 0.42 ns, because a delay chain comes in steps of 0.2
+to 0.8 ns and its added load slowed the nets above it, so it is not taken up either. Its script is ``runs/trials/clock_trim.tcl``, sourced after
+``clock_tree.tcl`` in a tree-stage session on run 6's placement and read with
+``scripts/clock_report.tcl`` on placement estimates.
 
 Arrivals of the 12,504 core_clk sinks at ss on placement estimates, by 0.1 ns bin, for B
 with sizing::
