@@ -1,7 +1,7 @@
 # Detailed routing of the ECO stage, run by eco.tcl in a session of its own for each attempt.
 # It reads the placed ECO database (5_4_eco_placed.odb), frees of their wires the nets of each
 # cell named in ECO_FREE_CELLS (cells whose pin stopped an earlier attempt with DRT-1231), routes,
-# repairs antennas, fills and writes 5_route.odb.
+# repairs antennas, fills and writes ECO_OUTPUT.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco_placed.odb 5_route.sdc
 source $::env(BLOCK_DIR)/route.tcl
@@ -38,4 +38,4 @@ check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_after.log
 filler_placement $::env(FILL_CELLS)
 global_connect
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)

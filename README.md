@@ -57,7 +57,12 @@ for utilization, keep-out, pin sides, macro orientation and routing layers), and
 sign-off run on the placed database.
 
 `make place`, `make cts`, `make route`, `make eco` and `make final` carry the flow on, each
-stage kept while the hash of its inputs is unchanged. `make signoff` builds to GDS, runs the
+stage kept while the hash of its inputs is unchanged. The ECO stage works on the routed
+block in two rounds, each on parasitics extracted by OpenRCX with the kit's rules and cut
+resistances. A round repairs slew, capacitance and hold with the resizer, splits every net
+still over 0.45 ns of slew at ss (a twin beside a clock driver, a buf_8 for the far half of
+a signal net's loads), legalizes only new and resized cells, and routes their nets again,
+each routing attempt in a session of its own. `make signoff` builds to GDS, runs the
 whole sign-off and then the project's own checks (`scripts/own_checks.sh`: clock report,
 lane report, floorplan, four-state and scan shift). `make bad-inputs` runs each own check on
 a bad input that it must fail, and `make mutant-proofs` proves the two mutants that the
