@@ -177,8 +177,62 @@ from arms 1 mm west of the sink mass, that sizing cannot slow light subtrees, an
 count and span limits allow nets over the 0.5 ns slew limit. Those fixes are planned for
 the next tree and are not in run 6.
 
-Not run yet when this record was written: the ECO stage to its end, the GDS, the sign-off
-run and the own checks on the routed run 6.
+Sign-off
+--------
+
+The ECO stage of commit 49946b1 ran each routing attempt in a session of its own. The first
+stopped on DRT-1231 as before, and the second, with that cell's nets freed, routed clean in
+about 15 minutes, with one antenna round of 10 nets. The GDS followed, and a whole sign-off
+run on it (``signoff run`` without ``--record``, 54 minutes, most of it DRC) gave::
+
+    PASS  drc          3 of 3 items passed, 3241 s
+    OPEN  electrical   11 of 19 items passed, 846 s
+            fail slew/func/ss_100C_1v60: 385 pins over; worst place49136/A 1.666 ns (at most 0.5)
+            fail capacitance/func/ss_100C_1v60: 2 pins over; worst load_slew59562/X 90.84 fF (at most 81.49)
+    FAIL  slack        48 of 49 items passed, 848 s
+            fail pending/*: nothing fails under the pending row bev_compositor:slack: remove the row
+    OPEN  clocks       23 of 25 items passed, 1035 s
+            fail slew/func/tt_025C_1v80: 536.53 ps (at most 150), u_lane0.u_capture.vsync_last$_DFF_PN1_/CLK; 32 of 13984 pins over
+    SIGNOFF FAIL bev_compositor (not signed off): 26 passed; failed: slack, record; open: clocks, electrical
+
+Setup and hold hold in both modes at ss, tt and ff (+0.471 and +0.073 ns), and the core_clk
+port registers are within their bound, so the slack row and the port-register part of the
+clocks row are obsolete. Structure, antenna, DRC and LVS pass again. The record check
+failed only because this run was compared with run 5's record.
+
+The 32 register clock pins over 150 ps at tt are all on the tree builder's camera trees:
+the vsync capture flops of lanes 0 and 3 hang on first-level nets (536 and 358 ps), and a
+lane 1 leaf drives 31 sinks (about 170 ps). The 385 slew misses at ss come from 84 nets in
+three groups. About 20 are buffers that the ECO put in with buf_1 (up to 1.67 ns), because
+the resizer sees no wire on a net that it makes (EST-0027). About 25 are long nets behind
+buf_8 to buf_16 whose slew comes from the wire itself (up to 0.80 ns), which the ECO's
+resizing cannot mend. Ten are nets of the core tree (arms up to 0.83 ns, and branches that
+balancing had made clkbuf_1 to clkbuf_4). The ECO's extraction also set no cut resistance,
+while sign-off's sets the kit's typical figures. Its slews on the long nets agree with
+sign-off's within 5 ps, so that gap is small.
+
+Own checks on the same database and sign-off's SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - clock_report
+     - FAIL. core_clk 4.940 ns insertion and 2.255 ns skew at ss (earliest the clock pin
+       of u_lane1.u_window.u_ram_b at 2.684 ns), 1.784 and 0.786 ns at ff. PCLK skew at ss
+       0.602, 0.184, 0.107 and 0.561 ns for lanes 0 to 3, lanes 0 and 3 with vsync_last
+       earliest; at most 0.197 ns at ff
+   * - lane_report
+     - PASS. Spread at most 0.268 ns at ss (lane 0) and 0.023 ns at ff
+   * - floorplan
+     - PASS, 44.4% utilization, the SRAMs FIRM
+   * - four_state, scan_shift
+     - not run on this database
+
+On extracted wires the tree is later and wider than on placement estimates (4.43 and 1.43
+ns at the tree stage). The lane SRAMs next to the A/B gap are now the earliest sinks,
+below light cells close to the arms.
 
 CI
 --
