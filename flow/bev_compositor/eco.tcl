@@ -158,11 +158,11 @@ dict for {name net} $split_nets {
       puts "eco: $name, clock net behind $master left to the report"
       continue
     }
-    set twin [odb::dbInst_create [ord::get_db_block] [$driver getMaster] eco_twin_$index]
+    set twin [odb::dbInst_create [ord::get_db_block] [$driver getMaster] eco${eco_round}_twin_$index]
     $twin setLocation {*}[$driver getLocation]
     $twin setPlacementStatus PLACED
     [$twin findITerm A] connect [[$driver findITerm A] getNet]
-    set twin_net [odb::dbNet_create [ord::get_db_block] eco_twin_net_$index]
+    set twin_net [odb::dbNet_create [ord::get_db_block] eco${eco_round}_twin_net_$index]
     $twin_net setSigType CLOCK
     [$twin findITerm X] connect $twin_net
     foreach load $group {
@@ -186,7 +186,7 @@ dict for {name net} $split_nets {
       lappend pins [get_pins "[[$iterm getInst] getName]/$term"]
     }
     insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $pins -location [list $x $y] \
-      -buffer_name eco_split_$index -net_name eco_split_net_$index
+      -buffer_name eco${eco_round}_split_$index -net_name eco${eco_round}_split_net_$index
     puts "eco: $name, [llength $group] loads to a buf_8"
   }
   incr index
