@@ -90,7 +90,7 @@ repair_timing -hold -hold_margin 0.05 -setup_margin 0.0 -verbose
 # in two by the median of its loads along the longer side. A clock driver below clkbuf_16 is
 # made clkbuf_16, and a clkbuf_16 gets a twin beside it that drives the far half, so that
 # every sink keeps the same number of stages. A signal net gets a buf_8 at the centroid of
-# its far half.
+# its far half, or halfway along if it has one load.
 set_max_transition 0.45 [current_design]
 set report $::env(REPORTS_DIR)/eco${eco_round}_slew.rpt
 report_check_types -max_slew -violators > $report
@@ -147,7 +147,27 @@ dict for {name net} $split_nets {
   set driver [[$net getFirstOutput] getInst]
   set master [[$driver getMaster] getName]
   set group [far_half $net]
-  if { [llength $group] == 0 } continue
+  if { [llength $group] == 0 } {
+    # one load: a buf_8 halfway along
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend loads $iterm
+      }
+    }
+    if { [llength $loads] != 1 || [$net getSigType] eq "CLOCK" } continue
+    set load [lindex $loads 0]
+    lassign [$driver getLocation] driver_x driver_y
+    lassign [[$load getInst] getLocation] load_x load_y
+    set term [string map {"[" "\\[" "]" "\\]"} [[$load getMTerm] getName]]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 \
+      -load_pins [get_pins "[[$load getInst] getName]/$term"] \
+      -location [list [expr { ($driver_x + $load_x) / 2.0 / $dbu }] [expr { ($driver_y + $load_y) / 2.0 / $dbu }]] \
+      -buffer_name eco${eco_round}_split_$index -net_name eco${eco_round}_split_net_$index
+    puts "eco: $name, one load, a buf_8 halfway"
+    incr index
+    continue
+  }
   if { [$net getSigType] eq "CLOCK" || [string match *__clkbuf_* $master] } {
     if { $master ne "sky130_fd_sc_hd__clkbuf_16" && [string match *__clkbuf_* $master] } {
       $driver swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
