@@ -62,11 +62,12 @@ from a report, a review or a failing test.
      - 0 routing, DRC and LVS clean without metal fill
      - 1.106 mm2 of cells (sign-off), 45.1%
    * - 6, clock tree by hand
-     - 49596bb (RTL), fb59983 (flow)
-     - detailed routing; the ECO's route stopped on DRT-1231 and runs again
-     - 
-     - 
-     - 
+     - 49596bb (RTL), fb59983 (flow to routing), 49946b1 (ECO)
+     - ECO, GDS and a whole sign-off run, SIGNOFF FAIL (electrical, clocks open; a stale
+       pending row for slack)
+     - +0.471
+     - 0
+     - +0.073
      - 0 (after the channel split and with antenna repair left to the router)
-     - 0 routing violations, 0 antenna nets before the ECO
-     - 
+     - 0 routing, DRC and LVS clean without metal fill
+     - 1.047 mm2 of cells (sign-off), 44.4%
