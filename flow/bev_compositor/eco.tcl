@@ -262,10 +262,11 @@ set ::env(ECO_OUTPUT) [expr { $eco_round == $::env(ECO_ROUNDS) ? "5_route.odb" :
 # whole block (42,982 violations after its first pass, against 2,125 when it stopped), so each
 # attempt starts again from the placed database in a new session, with the cells named so far
 # freed of their wires. The error names the pin only in the log, so the pin is read from there.
-# A later round starts with the cells that an earlier round had to free.
+# A round starts with the cells that an earlier round or attempt in this build had to free.
+# Run 7 stopped on four reset pins in turn.
 set free_file $::env(RESULTS_DIR)/5_4_eco_free_cells.txt
 set free_cells {}
-if { $eco_round > 1 && [file exists $free_file] } {
+if { [file exists $free_file] } {
   set channel [open $free_file]
   set free_cells [read -nonewline $channel]
   close $channel
@@ -280,9 +281,6 @@ for { set attempt 0 } { 1 } { incr attempt } {
   } message]
   if { !$failed } {
     puts "eco: routed in attempt $attempt ($route_log)"
-    set channel [open $free_file w]
-    puts $channel $free_cells
-    close $channel
     break
   }
   set log [open $route_log]
@@ -293,9 +291,12 @@ for { set attempt 0 } { 1 } { incr attempt } {
   }
   set pin_name [lindex $pins end]
   set cell [string range $pin_name 0 [expr { [string last / $pin_name] - 1 }]]
-  if { $attempt >= 3 || [lsearch -exact $free_cells $cell] >= 0 } {
+  if { $attempt >= 7 || [lsearch -exact $free_cells $cell] >= 0 } {
     error "eco: detailed routing still stops on $pin_name without an access point"
   }
   puts "eco: $pin_name has no access point, its cell's nets are routed again"
   lappend free_cells $cell
+  set channel [open $free_file w]
+  puts $channel $free_cells
+  close $channel
 }
