@@ -184,10 +184,12 @@ named ``test=NAME`` is a run of the top-level testbench.
        two first-level buffers 1.6 mm out carries 0.41 to 0.50 pF, a branch with 12 leaves
        over 500 um 0.31 to 0.41 pF, and a full leaf reaches 0.162 ns at tt against 150 ps.
      - medium
-     - Open in run 6, where sizing keeps the largest cell when no size meets the slew. The
-       next tree limits each level by net capacitance (0.30 pF for clkbuf_16, 0.12 pF for a
-       leaf) and splits a heavier group.
-     - Sign-off ``electrical`` and ``clocks`` on run 6
+     - Open. Sign-off on run 6 found the arms at up to 0.83 ns at ss, with up to 25
+       antenna diodes on one arm's net. The ECO now gives an arm over 0.45 ns a twin beside
+       it and makes a smaller branch clkbuf_16, which left the arms at 0.60 to 0.87 ns in
+       run 6. The next tree limits each level by net capacitance (0.30 pF for clkbuf_16,
+       0.12 pF for a leaf) and splits a heavier group. Leaves pass 150 ps at tt on run 6.
+     - Sign-off ``electrical`` and ``clocks`` on runs 6 and 7
    * - 19
      - One clkbuf_8 cannot drive the five test muxes if they sit at the lane pins and in the
        north-east corner (about 5 mm of wire, 0.8 to 1.1 pF) in shift mode.
@@ -207,9 +209,10 @@ named ``test=NAME`` is a run of the top-level testbench.
        slice at the east edge lies in a far subtree, and a lone port register near its pin
        gets a light, early leaf.
      - medium
-     - Open. The rule is now written in the Budgets table. The next tree balances the port
-       registers as one group.
-     - Sign-off ``clocks`` on run 6
+     - The rule is written in the Budgets table. On run 6 the port registers stay within
+       their bound at every corner in both modes (sign-off's port items of ``clocks``
+       pass), so they are not grouped.
+     - Sign-off ``clocks`` on runs 6 and 7
    * - 22
      - Sizing from the leaves up fixes each level before the level above changes its input
        slew, and a cell's delay grows by about 0.4 ns per ns of input slew, so the sized

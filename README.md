@@ -10,34 +10,35 @@ to the frame-store writer. The block is one flat level with nine
 
 <img src="runs/r04_routed.png" alt="Routed layout, filler cells hidden" width="320">
 
-The block is **not signed off**. The last whole sign-off run (run 5, RTL of commit 49596bb
-at the outline of RTL freeze, with the ECO stage) gave SIGNOFF FAIL with three checks open:
-setup at ss misses 1.234 ns on 15 alpha SRAM read paths behind a weak repeater that the ECO
-put in, 2,225 pins exceed the slew limit at ss, and the stock clock tree leaves the core_clk
-port registers 0.775 ns from their mean. Structure, antennas, DRC and LVS pass, and hold
-holds at every corner. The core clock tree is now built by hand (run 6): on placement
-estimates it cuts core_clk insertion from 8.25 to 4.34 ns and skew from 2.56 to 1.35 ns at
-ss, still over the 3.5 and 0.7 ns targets. Run 6 routed the new tree with no overflow and
-no routing or antenna violation, and had not reached sign-off when this was written. Every
-miss stands in `signoff/pending` with its figure.
+The block is **not signed off**. Run 6, the hand-built core clock tree with the ECO stage
+and a whole sign-off run on the frozen RTL of commit 49596bb, gave SIGNOFF FAIL. Setup and
+hold hold in both modes at ss, tt and ff (+0.471 ns and +0.073 ns), and structure,
+antennas, DRC, LVS and IR drop pass. Open are slew at ss on long nets and on the arms of the
+core tree (385 pins over 0.5 ns, 233 with the two-round ECO), 32 camera clock pins over
+150 ps at tt (fixed at the tree stage of run 7), and the project's own clock report: the
+core_clk tree reaches 4.940 ns of insertion and 2.255 ns of skew at ss on extracted wires,
+against 3.5 and 0.7 ns. Run 7, the same design as a whole run from a clean checkout, was
+under way when this was written. Every miss stands in `signoff/pending` with its figure and
+cause.
 
 ## Targets
 
-Figures come from run 5 (RTL of commit 49596bb, flow of commit 7a4468f, whole sign-off
-run) unless the row says otherwise. "Run N" is a record in `runs/`.
+Figures come from run 6 (RTL of commit 49596bb, flow of commit fb59983 to routing and
+49946b1 for the ECO, whole sign-off run) unless the row says otherwise. "Run N" is a record
+in `runs/`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core clock | 12.82 ns at ss, hold at ff | setup -1.234 ns at ss (15 alpha SRAM read paths behind an ECO clkbuf_1); hold +0.031 ns | run 5, sign-off |
-| camera and host clocks | 13.468 ns, 20 ns | met at every corner in both modes | run 5, sign-off |
+| core clock | 12.82 ns at ss, hold at ff | setup +0.471 ns at ss, hold +0.073 ns | run 6, sign-off |
+| camera and host clocks | 13.468 ns, 20 ns | met at every corner in both modes | run 6, sign-off |
 | throughput | at most 2.0 core cycles a pixel per unit | 2.0 | `test=workload` |
-| size | planned 38,000 cells | 88,857 cells from the flow's synthesis | run 5, sign-off |
-| outline | 1.6:1, long side west, 45% utilization | 2,375 x 3,800 um (9,025,000 um2), 45.1% after routing | run 5, `scripts/check_floorplan.tcl` |
-| skew | core 0.7 ns, each PCLK 0.5 ns | core 2.627 ns at ss, 0.947 ns at ff (stock tree); tree by hand 1.345 ns at ss, 0.557 ns at ff on placement estimates; PCLK lanes 0 and 2 0.836 and 0.779 ns at ss | run 5 extracted, run 6 tree stage, `scripts/clock_report.tcl` |
-| insertion delay | core 3.5 ns, PCLK 3.0 ns | core 8.145 ns at ss (stock tree); tree by hand 4.336 ns at ss, 1.728 ns at ff on placement estimates; PCLK at most 2.818 ns | run 5 extracted, run 6 tree stage |
-| camera capture spread | 0.8 ns per lane at ss and ff | lane 1 1.309 ns at ss, the others at most 0.271 ns; at most 0.386 ns at ff | run 5, `scripts/lane_report.tcl` |
-| static IR drop | 3% per rail, 4 mW per SRAM added | 0.37% (VDD) and 0.38% (VSS), fed at the met5 strap ends on the west and east edges | run 5, sign-off |
-| power | | 122.5 mW on the workload at tt | run 5, sign-off |
+| size | planned 38,000 cells | 88,857 cells from the flow's synthesis | run 6, sign-off |
+| outline | 1.6:1, long side west, 45% utilization | 2,375 x 3,800 um (9,025,000 um2), 44.4% after routing | run 6, `scripts/check_floorplan.tcl` |
+| skew | core 0.7 ns, each PCLK 0.5 ns | core 2.255 ns at ss, 0.786 ns at ff; PCLK lanes 0 and 3 0.602 and 0.561 ns at ss, the others at most 0.184 ns; lanes 0 to 3 at most 0.301 ns at ss at run 7's tree stage | run 6 extracted, run 7 tree stage, `scripts/clock_report.tcl` |
+| insertion delay | core 3.5 ns, PCLK 3.0 ns | core 4.940 ns at ss, 1.784 ns at ff; PCLK at most 2.659 ns | run 6 extracted |
+| camera capture spread | 0.8 ns per lane at ss and ff | at most 0.268 ns at ss, 0.023 ns at ff | run 6, `scripts/lane_report.tcl` |
+| static IR drop | 3% per rail, 4 mW per SRAM added | 0.37% (VDD) and 0.38% (VSS), fed at the met5 strap ends on the west and east edges | run 5, sign-off (run 6 passes) |
+| power | | 114.1 mW on the workload at tt | run 6, sign-off |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20; both survivors proved equivalent | `make test`, `make mutant-proofs` |
 | scan | full scan, 8 chains stitched by location | 8 chains, 28,480 bits flushed through the final netlist | run 5, `scripts/scan_shift.sh` |
 | coverage | 90% of lines and branches | 99.7% of lines, 99.3% of branches | `make test` |
@@ -74,9 +75,8 @@ own (clock insertion and skew, camera capture spread, utilization over the core 
 keep-out, the four-state run and the scan shift simulation), their misses stand in
 `signoff/pending` under keys without a colon. Known weaknesses of the own checks: the
 four-state run misses a register without reset whose next value does not depend on its own
-state, since the clocks run during reset; the lane report of run 5 found lane 1 late on one
-data bit, not yet traced; current density in the grid is judged by no check (specification,
-Static drop).
+state, since the clocks run during reset; current density in the grid is judged by no check
+(specification, Static drop).
 
 `make handoff` writes the hand-off views (GDS, LEF, Liberty for both modes at ss, tt and ff,
 SPEF, SDC, netlist, pin order and lane report) from the final routed database into
