@@ -8,7 +8,8 @@ added four cases (rows 12 to 15). The hand-built core clock tree was reviewed on
 from the requirements and the specification alone, working the farthest sink, a gate and
 its registers, an SRAM clock pin and a port register through the tree (rows 16 to 27).
 Each row gives the failing case as it was shown, its
-severity, the fix now in the specification, and the test or run that covers it. A run
+severity, the fix now in the specification, and the test or run that covers it as of run
+7, the whole run from a clean checkout. A run
 named ``test=NAME`` is a run of the top-level testbench.
 
 .. list-table::
@@ -168,7 +169,7 @@ named ``test=NAME`` is a run of the top-level testbench.
      - Open. Run 6 keeps the arms at the gap. The next tree runs the trunk from the pin to
        the centroid of the east column with one repeater, puts the arms there with one west
        arm for the lanes and west SRAMs, and caps every stage net at about 0.2 pF.
-     - Own clock report on run 6 (``runs/r06_hand_built_tree.rst``), ``signoff/pending``
+     - Own clock report on runs 6 and 7 (``runs/r07_clean_run.rst``), ``signoff/pending``
    * - 17
      - At 8 fF every clock buffer from clkbuf_1 to clkbuf_16 takes 0.26 to 0.29 ns at ss, so
        sizing cannot slow a light subtree. A 16-register gate arrives 0.37 to 0.48 ns before
@@ -178,7 +179,7 @@ named ``test=NAME`` is a run of the top-level testbench.
      - Open. The next tree offers the clkdlybuf4s cells as sizes at the stand-in and branch
        positions (one cell in place of a buffer, no chain) and balances top-down, with each
        first-level target counting its arm's wire.
-     - Own clock report on run 6
+     - Own clock report on runs 6 and 7
    * - 18
      - The count and span limits allow nets over the 0.5 ns slew limit at ss: an arm with
        two first-level buffers 1.6 mm out carries 0.41 to 0.50 pF, a branch with 12 leaves
@@ -196,14 +197,14 @@ named ``test=NAME`` is a run of the top-level testbench.
      - none
      - The muxes sit beside the core_clk pin, and their feed is 0.046 pF with 0.14 ns of
        slew at ss in shift mode. The specification now says where they are.
-     - Run 6 tree database, shift mode at ss
+     - Run 6 tree database, shift mode at ss; sign-off ``slack`` in ``shift`` on run 7
    * - 20
      - The 90th-percentile target leaves the slowest tenth of each level late by an amount
        that nothing bounds, while the farthest subtree still sets the insertion.
      - medium
      - Open. The next tree splits the loads of heavy cells to the capacitance limit of
        row 18 and then targets the level's maximum.
-     - Own clock report on run 6
+     - Own clock report on runs 6 and 7
    * - 21
      - Nothing keeps the core_clk port registers within 0.5 ns of their mean. The out_data
        slice at the east edge lies in a far subtree, and a lone port register near its pin
@@ -219,34 +220,34 @@ named ``test=NAME`` is a run of the top-level testbench.
        tree can drift by up to about 0.17 ns a resized stage.
      - low
      - Open. A second pass from the top with propagated slews is planned with row 17.
-     - Own clock report on run 6
+     - Own clock report on runs 6 and 7
    * - 23
      - With about 1.3 ns of PCLK insertion at ss and 0.05 to 0.1 ns from pin to D, the data
        minus clock arrival at a capture flop could fall below the -1.1 ns hold bound.
      - medium
      - None in the tree. The capture flops' hold is timed by sign-off from the pin with the
        interface's window, and the lane report measures the spread.
-     - Lane report and sign-off ``slack`` on run 6
+     - Lane report and sign-off ``slack`` (hold) on runs 6 and 7
    * - 24
      - The clkbuf_4 stand-in is about 60 ps faster than sdlclkp_4 at ss and even at ff, and
        the specification named it both as clkbuf_4 and as sized.
      - low
      - The stand-in starts as clkbuf_4 and is sized like every other buffer; the
        specification now says so.
-     - Own clock report on run 6
+     - Own clock report on runs 6 and 7
    * - 25
      - A gate is clocked a branch and a leaf ahead of its registers, about 1 ns at ss, so
        its enable path has about 10.8 ns, not the 11.8 ns of the budget.
      - low
      - Written into the core cycle row of the Budgets table. Setup is timed by sign-off.
-     - Sign-off ``slack`` on run 6
+     - Sign-off ``slack`` on runs 6 and 7
    * - 26
      - The lockup latches' clock and polarity were not stated, and the shift paths' hold
        buffers were not mentioned.
      - low
      - The specification now names dlxtn on the launching flop's clock and gives the hold
        buffers by class from the tree stage of run 6.
-     - Scan flush of the final netlist (own check ``scan_shift``) on run 6
+     - Scan flush of the final netlist (own check ``scan_shift``) on run 7
    * - 27
      - The core_clk sink count (about 9,000 against 12,486), the pin height, the meaning of
        "within", the sizing sets, how insertion is measured, and the 0.5 ns clock slew,
@@ -259,16 +260,15 @@ Checked and found to hold, by reasoning in the design review: the half-cycle SRA
 (about 5.1 to 5.3 ns left), a prefix adder for the accumulator, the camera capture window
 with a scan flop's hold at ss, the pin-to-readable count against 11 cycles, the port
 budgets, the static drop with met5 fed from both edges, and the pin count of 218. The
-layout runs measured these on the routed database of run 4:
+layout runs measured these on the routed block:
 
-- SRAM reads and writes at ss with the sign-off run's extracted parasitics: the worst of
-  the 320 read paths has +1.056 ns of slack (alpha store to its read register), and the worst
-  of the 469 paths into SRAM inputs +3.520 ns.
-- Camera capture: data minus PCLK arrival spreads at most 0.258 ns in a lane at ss and
-  0.018 ns at ff (project's lane report), against 0.8 ns.
-- Static drop: 1.6 mV (0.09%) with 4 mW added to each SRAM, but with the supplies fed over
-  every met5 pin shape, the straps along their length included. The drop with the feed at
-  the west and east edge pins alone has not been run.
-- Port budgets: every path meets setup in both modes at ss, tt and ff, port paths
-  included. The core_clk port registers spread 0.895 ns from their mean at ss, over the
-  0.5 ns that sign-off allows (``signoff/pending``).
+- SRAM reads and writes at ss on run 4 with the sign-off run's extracted parasitics: the
+  worst of the 320 read paths has +1.056 ns of slack (alpha store to its read register),
+  and the worst of the 469 paths into SRAM inputs +3.520 ns. Not measured again since.
+- Camera capture: data minus PCLK arrival spreads at most 0.268 ns in a lane at ss and
+  0.021 ns at ff on run 7 (project's lane report), against 0.8 ns.
+- Static drop with the feed at the met5 strap ends on the west and east edges: 0.37% on
+  VDD and 0.38% on VSS on run 5, and sign-off's IR check passes on runs 6 and 7.
+- Port budgets: on run 7 the five worst of the 15 setup misses at ss are inside unit 3's
+  sampler, the other ten were not listed, hold holds everywhere, and the core_clk port
+  registers stay within sign-off's bound of their mean (the ``clocks`` check passes).

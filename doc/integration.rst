@@ -6,9 +6,10 @@ block is one flat hard macro on sky130hd with nine SRAMs inside. The interface n
 (Interface of bev_compositor) gives its behaviour, and the specification gives its
 floorplan and clocking.
 
-Figures below name the run that made them. Run 4 is the first routed block, at the outline
-of 2,350 x 3,760 um that preceded RTL freeze. Its views were written only to develop the
-hand-off, and every figure from them will be replaced by the final run's.
+Figures below come from run 7, the whole run from a clean checkout on the frozen RTL at
+the outline of 2,375 x 3,800 um, unless they name another run. The block is not signed
+off (see What is signed off and what is not), so these views describe its present state
+and will be written again from the run that closes it.
 
 Hand-off views
 --------------
@@ -30,7 +31,7 @@ folder. Views are written again when the input files change, even to an older da
    * - layout
      - ``bev_compositor.gds``
      - the flow's GDS, copied after KLayout has read it and found one top cell, the SRAM
-       cell and no empty cell, so the SRAM and cell layouts are merged (run 4: 354 cells)
+       cell and no empty cell, so the SRAM and cell layouts are merged (360 cells)
    * - abstract
      - ``bev_compositor.lef``
      - OpenROAD's ``write_abstract_lef -bloat_occupied_layers`` for the outline, the signal
@@ -47,8 +48,9 @@ folder. Views are written again when the input files change, even to an older da
      - the final netlist with scan, copied
    * - parasitics
      - ``bev_compositor_<corner>.spef``
-     - OpenRCX with the PDK's rules (maximum at ss, minimum at ff, nominal at tt), one
-       session a corner, or copied from a folder named by ``HANDOFF_SPEF``
+     - OpenRCX with the PDK's rules (maximum at ss, minimum at ff, nominal at tt) and the
+       kit's typical cut resistances, one session a corner, or copied from a folder named
+       by ``HANDOFF_SPEF``
    * - constraints
      - ``bev_compositor.func.sdc``, ``bev_compositor.shift.sdc``
      - the block's mode SDCs, copied
@@ -70,8 +72,8 @@ sign-off tools' ``/opt/signoff/sdc.tcl``, whose ``at_mean_arrival`` places each 
 at the mean clock arrival of the block's registers (see Port budgets). A chip flow that
 reads the block's SDC needs that file or the same reference pins.
 
-On run 4's database ``make handoff`` took 3 min 22 s with four jobs on four cores, most of
-it in the three extractions and six timing sessions.
+On run 7's database ``make handoff`` took about 4 minutes with four jobs, most of it in the
+three extractions and six timing sessions, and ``make handoff-check`` about 2 minutes.
 
 Checks on the views
 -------------------
@@ -99,7 +101,7 @@ least half of that uncertainty for the clock. It lies well above the error that 
 format itself brings, which is the interpolation of the output tables between seven
 loads.
 
-Results on run 4's views:
+Results on run 7's views (the bad inputs were run on run 4's views):
 
 .. list-table::
    :header-rows: 1
@@ -108,13 +110,13 @@ Results on run 4's views:
      - Good views
      - Bad input
    * - abstract
-     - PASS, 218 signal pins, 247 supply pin shapes
+     - PASS, 218 signal pins, 249 supply pin shapes
      - FAIL on ``out_valid`` moved 60 um north, and on a whole met5 strap as a VDD pin
    * - pin order
      - PASS, 218 pins
      - FAIL on ``out_valid`` and ``out_ready`` swapped
    * - timing views
-     - PASS for all six, at most 1.9 ps apart (``apb_prdata[0]`` hold)
+     - PASS for all six, at most 1.5 ps apart
      - FAIL on the ff view checked as the ss view, up to 5.4 ns apart
 
 Known limits of the views and their checks:
@@ -140,7 +142,7 @@ of the S23 channel on the west edge. The pin order file gives every position.
 
 Signals of the block use met1 to met4. The chip may route over the block on met5 only
 between the block's met5 straps, which the abstract gives as met5 obstructions (137 straps
-in run 4).
+in run 4; the grid is unchanged since).
 
 Clocks
 ------
@@ -151,7 +153,7 @@ The block synchronizes every crossing itself.
 
 The timing views give each clock's latency from its pin to the block's registers as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. These are the values in the
-``func`` views of run 4 (rising edge, without the derates, see SRAM view and derates):
+``func`` views of run 7 (rising edge, without the derates, see SRAM view and derates):
 
 .. list-table::
    :header-rows: 1
@@ -160,26 +162,26 @@ The timing views give each clock's latency from its pin to the block's registers
      - ss_100C_1v60 (ns)
      - ff_n40C_1v95 (ns)
    * - ``core_clk``
-     - 4.900 to 7.224
-     - 1.795 to 2.614
+     - 2.521 to 4.316
+     - 0.947 to 1.604
    * - ``cam_pclk0``
-     - 1.126 to 1.905
-     - 0.424 to 0.711
+     - 1.517 to 1.641
+     - 0.564 to 0.617
    * - ``cam_pclk1``
-     - 1.430 to 1.536
-     - 0.529 to 0.574
+     - 1.469 to 1.585
+     - 0.543 to 0.591
    * - ``cam_pclk2``
-     - 1.134 to 1.818
-     - 0.424 to 0.681
+     - 1.420 to 1.521
+     - 0.527 to 0.563
    * - ``cam_pclk3``
-     - 1.510 to 1.683
-     - 0.563 to 0.632
+     - 1.472 to 1.638
+     - 0.553 to 0.615
    * - ``apb_clk``
-     - 1.021 to 1.166
-     - 0.380 to 0.449
+     - 1.000 to 1.022
+     - 0.373 to 0.383
 
-In ``shift`` the views give ``core_clk`` 4.660 to 7.224 ns at ss and 1.758 to 2.614 ns at
-ff (run 4), since it then also drives the lane and host trees through their clock muxes.
+In ``shift`` the views give ``core_clk`` 2.500 to 4.316 ns at ss and 0.945 to 1.604 ns at
+ff, since it then also drives the lane and host trees through their clock muxes.
 
 What the chip's tree must allow for:
 
@@ -187,8 +189,8 @@ What the chip's tree must allow for:
   arrival of ``core_clk`` at the block's registers, not from its pin. The chip must
   therefore bring ``core_clk`` to the block pin earlier than to the frame-store writer's
   registers by the block's insertion delay, or balance the two with the views' latency. Run
-  4's core tree is far over the specification's 3.5 ns insertion target, and the final
-  run's figure is the one to balance to.
+  7's core tree is over the specification's 3.5 ns insertion target at ss, and the views'
+  figures are the ones to balance to.
 - ``cam_pclkN``: the camera budgets count from the PCLK pin, so the lane tree is part of
   the capture window and nothing needs balancing inside the chip. Data and PCLK must keep
   their relation from the pad to the block pins (see Camera pin timing).
@@ -262,7 +264,7 @@ The camera inputs are captured on the lane's own PCLK by flops placed next to th
 Data and syncs must be valid at the block pins from 2.2 ns before to 1.2 ns after the
 rising PCLK edge, which leaves the board and the pad ring the rest of the period. The lane
 report gives the window that the block itself uses, per lane, at ss and ff. The report of
-run 4's hand-off gives a spread of at most 0.261 ns at ss (lane 2) and 0.018 ns at ff,
+run 7's hand-off gives a spread of at most 0.268 ns at ss (lane 0) and 0.021 ns at ff,
 against 0.8 ns.
 
 Resets
@@ -285,7 +287,8 @@ Scan
 
 Scan is full, with eight chains from ``scan_in[k]`` to ``scan_out[k]``, stitched by
 location. A lockup latch sits wherever a chain passes from one clock tree to another. Run
-4 has 13,979 flops in chains of 1,743 to 1,748 flops and 5 lockup latches.
+4 has 13,979 flops in chains of 1,743 to 1,748 flops and 5 lockup latches, and run 7's
+scan flush finds the same 13,979 flops in its 8 chains.
 
 .. list-table::
    :header-rows: 1
@@ -325,7 +328,7 @@ Power
 VDD and VSS enter on met5 pins at the west and east edges only. Each pin is the end of a
 met5 strap of 1.6 um width, and the straps of each net repeat every 54.4 um, with VDD and
 VSS alternating 27.2 um apart. On the west edge there are no pins beside the keep-out. Run
-4's abstract has these feed points:
+7's abstract has these feed points:
 
 .. list-table::
    :header-rows: 1
@@ -334,11 +337,11 @@ VSS alternating 27.2 um apart. On the west edge there are no pins beside the kee
      - West edge
      - East edge
    * - VDD
-     - 55 pins, y 771.68 to 3,710.88 um
-     - 68 pins, y 64.48 to 3,710.88 um
+     - 56 pins, y 772.48 to 3,764.48 um
+     - 69 pins, y 65.28 to 3,764.48 um
    * - VSS
-     - 55 pins, y 798.88 to 3,738.08 um
-     - 69 pins, y 37.28 to 3,738.08 um
+     - 55 pins, y 799.68 to 3,737.28 um
+     - 69 pins, y 38.08 to 3,737.28 um
 
 The chip's grid must join every one of these pins. The static drop inside the block is held
 to 3% of 1.8 V with the feed at exactly these pins, and the specification (Floorplan) gives
@@ -354,21 +357,24 @@ on top of the 5% on every other cell and net that the mode SDCs set.
 
 The OpenSTA in this OpenROAD (26Q2) leaves ``set_timing_derate`` out of
 ``write_timing_model``, so the timing views carry neither the 5% nor the SRAM's 10%. The
-view check shows it: the views agree with the routed block timed without derates to 1.9
+view check shows it: the views agree with the routed block timed without derates to 1.5
 ps, while the block's own slack with the derates is lower at the five checked ports by up
-to 0.560 ns at ss (``out_ready`` setup, ``func``) and 0.217 ns at ff (run 4). Until the
+to 0.399 ns at ss (``out_ready`` setup) and 0.140 ns at ff. Until the
 views carry the derates, the chip must time the block's ports flat, from the netlist and
 SPEF with the block's derates, or take the check's figures as margin.
 
 What is signed off and what is not
 ----------------------------------
 
-The block is not signed off. Run 4's sign-off run ended in SIGNOFF FAIL, and its views
-above exist only to develop and check the hand-off. The views for chip integration come
-from the final run's routed database through ``make handoff``, and the figures in these
-notes (latencies, feed points, check results and derate gaps) will be replaced by that
-run's when it is done. The hand-off's own extraction gives no resistance to vias. At the
-checked ports its slack was within 7 ps of the sign-off run's extraction (run 4).
+The block is not signed off. Run 7's whole sign-off run ended in SIGNOFF FAIL. Setup misses
+at ss by up to 0.957 ns on 15 endpoints inside the block, and 153 pins exceed the 0.5 ns
+slew limit at ss, and the block's own clock report finds 4.634 ns of core_clk insertion and
+1.885 ns of skew at ss against 3.5 and 0.7 ns (``signoff/pending`` gives each miss and its
+cause). Hold, the clock checks of sign-off (port registers and clock slew), structure,
+equivalence, antennas, DRC, LVS and IR drop pass. The views above are written from run 7's
+database and pass their own checks, so the chip can start with them, but the block's
+timing will change when the misses are closed, and the views must then be taken again.
+The hand-off's own extraction sets the kit's typical cut resistances, as sign-off's does.
 
 Bring-up sequence
 -----------------

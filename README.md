@@ -8,39 +8,39 @@ sampling and alpha-weighted seams. The result leaves as a 64-bit valid/ready wri
 to the frame-store writer. The block is one flat level with nine
 `sky130_sram_2kbyte_1rw1r_32x512_8` macros and runs its core at 78 MHz.
 
-<img src="runs/r04_routed.png" alt="Routed layout, filler cells hidden" width="320">
+<img src="runs/r07_routed.png" alt="Routed layout of run 7" width="320">
 
-The block is **not signed off**. Run 6, the hand-built core clock tree with the ECO stage
-and a whole sign-off run on the frozen RTL of commit 49596bb, gave SIGNOFF FAIL. Setup and
-hold hold in both modes at ss, tt and ff (+0.471 ns and +0.073 ns), and structure,
-antennas, DRC, LVS and IR drop pass. Open are slew at ss on long nets and on the arms of the
-core tree (385 pins over 0.5 ns, 233 with the two-round ECO), 32 camera clock pins over
-150 ps at tt (fixed at the tree stage of run 7), and the project's own clock report: the
-core_clk tree reaches 4.940 ns of insertion and 2.255 ns of skew at ss on extracted wires,
-against 3.5 and 0.7 ns. Run 7, the same design as a whole run from a clean checkout, was
-under way when this was written. Every miss stands in `signoff/pending` with its figure and
-cause.
+The block is **not signed off**. Run 7, the whole flow and sign-off from a clean checkout on
+the frozen RTL of commit 49596bb, gave SIGNOFF FAIL. Structure, equivalence, antennas,
+DRC, LVS, IR drop and the clock checks of sign-off pass, and hold holds in both modes at
+ss, tt and ff. Setup misses at ss by up to 0.957 ns on 15 endpoints, the five listed
+in the sampler of unit 3, whose capture clock the ECO's slew fixes on the core tree made
+earlier after hold repair had padded the paths (run 7 record). Slew at ss is over the limit on
+153 pins, on long nets loaded with antenna diodes and on the arms of the core tree. The
+project's own clock report finds 4.634 ns of core_clk insertion and 1.885 ns of skew at ss
+against 3.5 and 0.7 ns. Every miss stands in `signoff/pending` with its figure and cause.
 
 ## Targets
 
-Figures come from run 6 (RTL of commit 49596bb, flow of commit fb59983 to routing and
-49946b1 for the ECO, whole sign-off run) unless the row says otherwise. "Run N" is a record
+Figures come from run 7 (RTL of commit 49596bb, flow of commits aea0e51 to routing and
+98f57f0 for the ECO, whole sign-off run) unless the row says otherwise. "Run N" is a record
 in `runs/`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core clock | 12.82 ns at ss, hold at ff | setup +0.471 ns at ss, hold +0.073 ns | run 6, sign-off |
-| camera and host clocks | 13.468 ns, 20 ns | met at every corner in both modes | run 6, sign-off |
+| core clock | 12.82 ns at ss, hold at ff | setup -0.957 ns at ss (15 endpoints; run 6 +0.471 ns), hold met at every corner | run 7, sign-off |
+| camera and host clocks | 13.468 ns, 20 ns | met at every corner in both modes | run 7, sign-off |
 | throughput | at most 2.0 core cycles a pixel per unit | 2.0 | `test=workload` |
-| size | planned 38,000 cells | 88,857 cells from the flow's synthesis | run 6, sign-off |
-| outline | 1.6:1, long side west, 45% utilization | 2,375 x 3,800 um (9,025,000 um2), 44.4% after routing | run 6, `scripts/check_floorplan.tcl` |
-| skew | core 0.7 ns, each PCLK 0.5 ns | core 2.255 ns at ss, 0.786 ns at ff; PCLK lanes 0 and 3 0.602 and 0.561 ns at ss, the others at most 0.184 ns; lanes 0 to 3 at most 0.301 ns at ss at run 7's tree stage | run 6 extracted, run 7 tree stage, `scripts/clock_report.tcl` |
-| insertion delay | core 3.5 ns, PCLK 3.0 ns | core 4.940 ns at ss, 1.784 ns at ff; PCLK at most 2.659 ns | run 6 extracted |
-| camera capture spread | 0.8 ns per lane at ss and ff | at most 0.268 ns at ss, 0.023 ns at ff | run 6, `scripts/lane_report.tcl` |
-| static IR drop | 3% per rail, 4 mW per SRAM added | 0.37% (VDD) and 0.38% (VSS), fed at the met5 strap ends on the west and east edges | run 5, sign-off (run 6 passes) |
-| power | | 114.1 mW on the workload at tt | run 6, sign-off |
+| size | planned 38,000 cells | 88,857 cells from the flow's synthesis | run 7, sign-off |
+| outline | 1.6:1, long side west, 45% utilization | 2,375 x 3,800 um (9,025,000 um2), 44.5% after routing | run 7, `scripts/check_floorplan.tcl` |
+| skew | core 0.7 ns, each PCLK 0.5 ns | core 1.885 ns at ss, 0.690 ns at ff; PCLK at most 0.171 ns at ss and 0.064 ns at ff | run 7 extracted, `scripts/clock_report.tcl` |
+| insertion delay | core 3.5 ns, PCLK 3.0 ns | core 4.634 ns at ss, 1.721 ns at ff; PCLK at most 2.360 ns | run 7 extracted |
+| camera capture spread | 0.8 ns per lane at ss and ff | at most 0.268 ns at ss, 0.021 ns at ff | run 7, `scripts/lane_report.tcl` |
+| clock slew | 150 ps at tt on register clock pins | met (sign-off `clocks`) | run 7, sign-off |
+| static IR drop | 3% per rail, 4 mW per SRAM added | passes, fed at the met5 strap ends on the west and east edges; 0.37% (VDD) and 0.38% (VSS) in run 5 | run 7, sign-off |
+| power | | 116.0 mW on the workload at tt | run 7, sign-off |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20; both survivors proved equivalent | `make test`, `make mutant-proofs` |
-| scan | full scan, 8 chains stitched by location | 8 chains, 28,480 bits flushed through the final netlist | run 5, `scripts/scan_shift.sh` |
+| scan | full scan, 8 chains stitched by location | 8 chains, 13,979 flops, 28,480 bits flushed through the final netlist | run 7, `scripts/scan_shift.sh` |
 | coverage | 90% of lines and branches | 99.7% of lines, 99.3% of branches | `make test` |
 
 ## Build and test
@@ -63,7 +63,8 @@ block in two rounds, each on parasitics extracted by OpenRCX with the kit's rule
 resistances. A round repairs slew, capacitance and hold with the resizer, splits every net
 still over 0.45 ns of slew at ss (a twin beside a clock driver, a buf_8 for the far half of
 a signal net's loads), legalizes only new and resized cells, and routes their nets again,
-each routing attempt in a session of its own. `make signoff` builds to GDS, runs the
+each routing attempt in a session of its own. Setup is not timed again after the split,
+which cost run 7 its setup margin (run 7 record). `make signoff` builds to GDS, runs the
 whole sign-off and then the project's own checks (`scripts/own_checks.sh`: clock report,
 lane report, floorplan, four-state and scan shift). `make bad-inputs` runs each own check on
 a bad input that it must fail, and `make mutant-proofs` proves the two mutants that the
