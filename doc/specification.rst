@@ -384,8 +384,10 @@ At ss a clkbuf_16 stage takes about 0.2 ns unloaded and 1.1 ns more per pF. The 
 the first level reach the far ends of the east column and S01 with 1.2 to 1.6 mm of wire
 (0.25 to 0.35 pF) and take 0.75 to 0.85 ns each. The chain of seven cells then comes to
 about 4.3 ns on placement estimates (run 6 tree stage, against 8.3 ns for the stock tree
-of run 5 on the same estimates), and the 3.5 ns target would need 0.49 ns a stage. The
-estimate is about 7% above the extracted figure (run 5 tree against run 4 routed).
+of run 5 on the same estimates), and the 3.5 ns target would need 0.49 ns a stage. On
+extracted wires the tree is later than its estimate: run 6 reads 4.940 ns of insertion and
+2.255 ns of skew at ss, and run 7, after the ECO's slew fixes on the arms and branches,
+4.634 and 1.885 ns (1.721 and 0.690 ns at ff).
 
 The five test muxes sit beside the core_clk pin, so their feed is short (0.046 pF and
 0.14 ns of slew at ss in shift mode, run 6 tree stage). Each cam_pclk tree is built by the
