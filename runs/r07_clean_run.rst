@@ -128,8 +128,9 @@ them. Hold holds everywhere. The worst hold path is in ``func`` and ``shift`` at
     Endpoint:   u_unit0.u_regs.act_nv0[17]$_DFF_P_
     +0.0137 slack (MET)
 
-Own checks (``make signoff`` runs them after sign-off; the same script was also run while
-sign-off was still going, on its extracted parasitics):
+Own checks, as ``make signoff`` ran them after sign-off (``own checks: 4 passed, 1
+failed``); the same script run earlier on sign-off's parasitics, while DRC was still
+going, gave the same figures:
 
 .. list-table::
    :header-rows: 1
@@ -168,6 +169,7 @@ CI
 --
 
 ``.ci/run`` on a clean clone of commit 50796f5 with an empty home passed in 39 minutes 43
-seconds. It was pinned to 5 of the 15 cores while run 7's ECO and GDS used the rest, so
-the figure is not comparable with run 6's 30 minutes 50 seconds on 7 cores. The target is
-about 20 minutes.
+seconds, and on commit 72d066a, which holds the last change to the flow scripts, in 42
+minutes 7 seconds. Both were pinned to 5 of the 15 cores while run 7 used the rest, so the
+figures are not comparable with run 6's 30 minutes 50 seconds on 7 cores. Global placement
+alone took 17 to 18 minutes of each. The target is about 20 minutes, and CI stays over it.
