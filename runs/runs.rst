@@ -72,7 +72,7 @@ from a report, a review or a failing test.
      - 0 routing, DRC and LVS clean without metal fill
      - 1.047 mm2 of cells (sign-off), 44.4%
    * - 7, whole run from a clean checkout
-     - 49596bb (RTL), aea0e51 (flow to routing), 98f57f0 (ECO)
+     - 49596bb (RTL), aea0e51 (flow to routing), 50796f5 and 98f57f0 (ECO rounds)
      - flow, two-round ECO, GDS, whole sign-off run and hand-off views, SIGNOFF FAIL
        (slack; electrical open)
      - -0.957 (ss, unit 3 sampler, capture clock made earlier by the ECO)

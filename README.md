@@ -22,8 +22,8 @@ against 3.5 and 0.7 ns. Every miss stands in `signoff/pending` with its figure a
 
 ## Targets
 
-Figures come from run 7 (RTL of commit 49596bb, flow of commits aea0e51 to routing and
-98f57f0 for the ECO, whole sign-off run) unless the row says otherwise. "Run N" is a record
+Figures come from run 7 (RTL of commit 49596bb, flow of commits aea0e51 to routing, and
+50796f5 and 98f57f0 for the two ECO rounds, whole sign-off run) unless the row says otherwise. "Run N" is a record
 in `runs/`.
 
 | Target | Specification | Measured | Source |
