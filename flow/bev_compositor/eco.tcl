@@ -104,8 +104,8 @@ set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__buf_1 */sky130_fd_sc_hd__buf_2}]
 # The resizer places its buffers on the straight line between pins, without the routed wire,
 # so on run 8's database buffers that it put in (wire60895, load_slew60799) drove new nets at
 # 0.72 and 0.78 ns. Barring buffers from it was tried there and made it worse: it still put
-# in load_slew60799, as a dlymetal6s2s_1 delay cell, at 3.3 ns. Its buffering stays until
-# the splits can take its place.
+# in load_slew60799, as a dlymetal6s2s_1 delay cell, at 3.3 ns. Its buffering stays, and
+# its new buffers are moved onto the routed wire below.
 repair_design -slew_margin 10 -cap_margin 10
 
 # SPLIT NETS
@@ -275,6 +275,44 @@ proc far_half { net loads } {
   set high_distance [expr { abs([lindex $high [expr { [llength $high] / 2 }] $axis] - $driver_position) }]
   return [expr { $low_distance > $high_distance ? $low : $high }]
 }
+
+# RESIZER BUFFERS ON THE WIRE
+# Each buffer that repair_design put in goes onto the routed wire of the net that feeds it,
+# halfway between that net's driver and the centroid of the buffer's loads. Its input net is
+# the old routed net, whose wire still runs to those loads. The antenna buffers at the SRAM
+# edges stay where they are. In a trial round on run 8's database, with the near-half repeater,
+# this left 3 pins over 0.5 ns at ss, all on one net, against 5 without it.
+set relocated 0
+foreach inst [$block getInsts] {
+  if { [dict exists $before [$inst getName]] || [string match eco_antenna_* [$inst getName]]
+       || ![string match *__buf_* [[$inst getMaster] getName]] } continue
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm X] getNet]
+  if { $input_net eq "NULL" || $output_net eq "NULL" || [$input_net getWire] eq "NULL" } continue
+  set source [$input_net getFirstOutput]
+  if { $source eq "NULL" } continue
+  lassign [[$source getInst] getLocation] sx sy
+  set x 0.0
+  set y 0.0
+  set count 0
+  foreach iterm [$output_net getITerms] {
+    if { [$iterm getInst] eq $inst } continue
+    lassign [[$iterm getInst] getLocation] lx ly
+    set x [expr { $x + $lx }]
+    set y [expr { $y + $ly }]
+    incr count
+  }
+  if { $count == 0 } continue
+  set point [route_point_at $input_net $sx $sy [expr { $x / $count }] [expr { $y / $count }] 0.5]
+  if { [llength $point] != 2 } continue
+  lassign [$inst getLocation] old_x old_y
+  $inst setLocation [expr { int([lindex $point 0]) }] [expr { int([lindex $point 1]) }]
+  puts [format "eco: %s moved from (%.0f, %.0f) to the wire at (%.0f, %.0f)" [$inst getName] \
+    [expr { $old_x / double($dbu) }] [expr { $old_y / double($dbu) }] \
+    [expr { [lindex $point 0] / double($dbu) }] [expr { [lindex $point 1] / double($dbu) }]]
+  incr relocated
+}
+puts "eco: $relocated resizer buffers moved onto the routed wire"
 
 set index 0
 set diodes_removed 0

@@ -17,7 +17,7 @@ checks of sign-off pass, and setup is met at every corner in both modes (+0.424 
 Hold misses at ff by up to 0.010 ns on four scan data inputs, behind a clock repeater that
 the ECO's last round added, and 34 pins are over the 0.5 ns slew limit at ss, on nets that
 the last round's own repairs made or loaded (run 8 record). The ECO stage now runs rounds
-until one finds the extracted block clean, at most five; on run 8's database a fourth
+until one finds the extracted block clean, at most six; on run 8's database a fourth
 round reached +0.03 ns of hold and a fifth left 5 pins over the slew limit (trials, not
 sign-off runs). The project's own clock report finds 5.742 ns of core_clk insertion and
 3.118 ns of skew at ss in run 8 (4.634 and 1.885 ns in run 7, before the ECO's clock
@@ -66,7 +66,7 @@ sign-off run on the placed database.
 stage kept while the hash of its inputs is unchanged. The ECO stage works on the routed
 block in rounds, each on parasitics extracted by OpenRCX with the kit's rules and cut
 resistances, until a round finds no pin over 0.45 ns of slew, setup of at least 0.05 ns and
-hold of at least 0.02 ns, at most five. A round repairs slew and capacitance with the
+hold of at least 0.02 ns, at most six. A round repairs slew and capacitance with the
 resizer, splits every net still over 0.45 ns of slew at ss or over its capacitance limit
 (repeaters placed on the routed wire for a net with one load, a buf_8 for the far half of a
 signal net's loads, a twin beside a clock driver whose input has room, a repeater by the pin
