@@ -8,8 +8,8 @@ added four cases (rows 12 to 15). The hand-built core clock tree was reviewed on
 from the requirements and the specification alone, working the farthest sink, a gate and
 its registers, an SRAM clock pin and a port register through the tree (rows 16 to 27).
 Each row gives the failing case as it was shown, its
-severity, the fix now in the specification, and the test or run that covers it as of run
-7, the whole run from a clean checkout. A run
+severity, the fix now in the specification, and the test or run that covers it as of
+release 1.0, whose run 9 is the whole run from a clean checkout, signed off. A run
 named ``test=NAME`` is a run of the top-level testbench.
 
 .. list-table::
@@ -169,7 +169,7 @@ named ``test=NAME`` is a run of the top-level testbench.
      - Open. Run 6 keeps the arms at the gap. The next tree runs the trunk from the pin to
        the centroid of the east column with one repeater, puts the arms there with one west
        arm for the lanes and west SRAMs, and caps every stage net at about 0.2 pF.
-     - Own clock report on runs 6 and 7 (``runs/r07_clean_run.rst``), ``signoff/pending``
+     - Own clock report on runs 6 to 9 (``runs/r09_clean_run.rst``), ``signoff/pending``
    * - 17
      - At 8 fF every clock buffer from clkbuf_1 to clkbuf_16 takes 0.26 to 0.29 ns at ss, so
        sizing cannot slow a light subtree. A 16-register gate arrives 0.37 to 0.48 ns before
@@ -179,7 +179,7 @@ named ``test=NAME`` is a run of the top-level testbench.
      - Open. The next tree offers the clkdlybuf4s cells as sizes at the stand-in and branch
        positions (one cell in place of a buffer, no chain) and balances top-down, with each
        first-level target counting its arm's wire.
-     - Own clock report on runs 6 and 7
+     - Own clock report on runs 6 to 9
    * - 18
      - The count and span limits allow nets over the 0.5 ns slew limit at ss: an arm with
        two first-level buffers 1.6 mm out carries 0.41 to 0.50 pF, a branch with 12 leaves
@@ -193,22 +193,24 @@ named ``test=NAME`` is a run of the top-level testbench.
        sampler, two leaf inputs at up to 0.56 ns), and the added stages took the core
        insertion from 4.634 to 5.742 ns at ss. The next tree limits each level by net
        capacitance (0.30 pF for clkbuf_16, 0.12 pF for a leaf) and splits a heavier group,
-       so that the ECO need not touch it. Leaves pass 150 ps at tt on runs 6 to 8.
-     - Sign-off ``electrical`` and ``clocks`` on runs 6 to 8
+       so that the ECO need not touch it. Leaves pass 150 ps at tt on runs 6 to 9. Run 9's
+       ECO ran until the extracted block was clean and passed sign-off's ``electrical``,
+       with the core insertion at 5.857 ns at ss.
+     - Sign-off ``electrical`` and ``clocks`` on runs 6 to 9
    * - 19
      - One clkbuf_8 cannot drive the five test muxes if they sit at the lane pins and in the
        north-east corner (about 5 mm of wire, 0.8 to 1.1 pF) in shift mode.
      - none
      - The muxes sit beside the core_clk pin, and their feed is 0.046 pF with 0.14 ns of
        slew at ss in shift mode. The specification now says where they are.
-     - Run 6 tree database, shift mode at ss; sign-off ``slack`` in ``shift`` on run 7
+     - Run 6 tree database, shift mode at ss; sign-off ``slack`` in ``shift`` on runs 7 to 9
    * - 20
      - The 90th-percentile target leaves the slowest tenth of each level late by an amount
        that nothing bounds, while the farthest subtree still sets the insertion.
      - medium
      - Open. The next tree splits the loads of heavy cells to the capacitance limit of
        row 18 and then targets the level's maximum.
-     - Own clock report on runs 6 and 7
+     - Own clock report on runs 6 to 9
    * - 21
      - Nothing keeps the core_clk port registers within 0.5 ns of their mean. The out_data
        slice at the east edge lies in a far subtree, and a lone port register near its pin
@@ -217,41 +219,41 @@ named ``test=NAME`` is a run of the top-level testbench.
      - The rule is written in the Budgets table. On run 6 the port registers stay within
        their bound at every corner in both modes (sign-off's port items of ``clocks``
        pass), so they are not grouped.
-     - Sign-off ``clocks`` on runs 6 and 7
+     - Sign-off ``clocks`` on runs 6 to 9
    * - 22
      - Sizing from the leaves up fixes each level before the level above changes its input
        slew, and a cell's delay grows by about 0.4 ns per ns of input slew, so the sized
        tree can drift by up to about 0.17 ns a resized stage.
      - low
      - Open. A second pass from the top with propagated slews is planned with row 17.
-     - Own clock report on runs 6 and 7
+     - Own clock report on runs 6 to 9
    * - 23
      - With about 1.3 ns of PCLK insertion at ss and 0.05 to 0.1 ns from pin to D, the data
        minus clock arrival at a capture flop could fall below the -1.1 ns hold bound.
      - medium
      - None in the tree. The capture flops' hold is timed by sign-off from the pin with the
        interface's window, and the lane report measures the spread.
-     - Lane report and sign-off ``slack`` (hold) on runs 6 and 7
+     - Lane report and sign-off ``slack`` (hold) on runs 6 to 9
    * - 24
      - The clkbuf_4 stand-in is about 60 ps faster than sdlclkp_4 at ss and even at ff, and
        the specification named it both as clkbuf_4 and as sized.
      - low
      - The stand-in starts as clkbuf_4 and is sized like every other buffer; the
        specification now says so.
-     - Own clock report on runs 6 and 7
+     - Own clock report on runs 6 to 9
    * - 25
      - A gate is clocked a branch and a leaf ahead of its registers, about 1 ns at ss, so
        its enable path has about 10.8 ns, not the 11.8 ns of the budget.
      - low
      - Written into the core cycle row of the Budgets table. Setup is timed by sign-off.
-     - Sign-off ``slack`` on runs 6 and 7
+     - Sign-off ``slack`` on runs 6 to 9
    * - 26
      - The lockup latches' clock and polarity were not stated, and the shift paths' hold
        buffers were not mentioned.
      - low
      - The specification now names dlxtn on the launching flop's clock and gives the hold
        buffers by class from the tree stage of run 6.
-     - Scan flush of the final netlist (own check ``scan_shift``) on run 7
+     - Scan flush of the final netlist (own check ``scan_shift``) on runs 7 to 9
    * - 27
      - The core_clk sink count (about 9,000 against 12,486), the pin height, the meaning of
        "within", the sizing sets, how insertion is measured, and the 0.5 ns clock slew,
@@ -270,9 +272,13 @@ layout runs measured these on the routed block:
   worst of the 320 read paths has +1.056 ns of slack (alpha store to its read register),
   and the worst of the 469 paths into SRAM inputs +3.520 ns. Not measured again since.
 - Camera capture: data minus PCLK arrival spreads at most 0.268 ns in a lane at ss and
-  0.021 ns at ff on run 7 (project's lane report), against 0.8 ns.
+  0.021 ns at ff on runs 7 to 9 (project's lane report), against 0.8 ns.
 - Static drop with the feed at the met5 strap ends on the west and east edges: 0.37% on
-  VDD and 0.38% on VSS on run 5, and sign-off's IR check passes on runs 6 and 7.
+  VDD and 0.38% on VSS on run 5, and sign-off's IR check passes on runs 6 to 9 (run 9:
+  0.35% and 0.38%).
 - Port budgets: on run 7 the five worst of the 15 setup misses at ss are inside unit 3's
   sampler, the other ten were not listed, hold holds everywhere, and the core_clk port
-  registers stay within sign-off's bound of their mean (the ``clocks`` check passes).
+  registers stay within sign-off's bound of their mean (the ``clocks`` check passes). On
+  run 9 every port path meets setup and hold at every corner in both modes (worst setup
+  +0.449 ns at ss, on ``cam_hsync3``), and the core_clk port registers stay within
+  0.354 ns of their mean at ss.

@@ -6,10 +6,10 @@ block is one flat hard macro on sky130hd with nine SRAMs inside. The interface n
 (Interface of bev_compositor) gives its behaviour, and the specification gives its
 floorplan and clocking.
 
-Figures below come from run 8, the whole run from a clean checkout on the frozen RTL at
-the outline of 2,375 x 3,800 um, unless they name another run. The block is not signed
-off (see What is signed off and what is not), so these views describe its present state
-and will be written again from the run that closes it.
+Figures below come from run 9, the whole run from a clean checkout on the frozen RTL at
+the outline of 2,375 x 3,800 um, and from ``make handoff`` on its routed database in the
+same checkout, unless they name another run. What is signed off and what is not says
+which checks the block passes.
 
 Hand-off views
 --------------
@@ -101,7 +101,7 @@ least half of that uncertainty for the clock. It lies well above the error that 
 format itself brings, which is the interpolation of the output tables between seven
 loads.
 
-Results on run 8's views, the same as on run 7's (the bad inputs were run on run 4's views):
+Results on run 9's views, the same as on runs 7 and 8 (the bad inputs were run on run 4's views):
 
 .. list-table::
    :header-rows: 1
@@ -153,7 +153,7 @@ The block synchronizes every crossing itself.
 
 The timing views give each clock's latency from its pin to the block's registers as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. These are the values in the
-``func`` views of run 8 (rising edge, without the derates, see SRAM view and derates):
+``func`` views of run 9 (rising edge, without the derates, see SRAM view and derates):
 
 .. list-table::
    :header-rows: 1
@@ -162,11 +162,11 @@ The timing views give each clock's latency from its pin to the block's registers
      - ss_100C_1v60 (ns)
      - ff_n40C_1v95 (ns)
    * - ``core_clk``
-     - 2.401 to 5.371
-     - 0.902 to 1.992
+     - 2.396 to 5.481
+     - 0.899 to 2.044
    * - ``cam_pclk0``
-     - 1.891 to 2.004
-     - 0.716 to 0.760
+     - 1.887 to 1.989
+     - 0.713 to 0.755
    * - ``cam_pclk1``
      - 1.469 to 1.585
      - 0.543 to 0.591
@@ -174,18 +174,19 @@ The timing views give each clock's latency from its pin to the block's registers
      - 1.420 to 1.521
      - 0.527 to 0.563
    * - ``cam_pclk3``
-     - 1.351 to 1.647
-     - 0.505 to 0.620
+     - 1.459 to 1.651
+     - 0.547 to 0.615
    * - ``apb_clk``
-     - 1.001 to 1.023
+     - 1.000 to 1.022
      - 0.373 to 0.383
 
-Run 7's views gave ``core_clk`` 2.521 to 4.316 ns at ss and 0.947 to 1.604 ns at ff: run
-8's ECO put clkbuf_16 repeaters on long core-tree nets for slew, which made the latest
-sinks later, and a repeater by the ``cam_pclk0`` pin added about 0.37 ns to that lane.
+Run 7's views gave ``core_clk`` 2.521 to 4.316 ns at ss and 0.947 to 1.604 ns at ff: the
+ECO of runs 8 and 9 puts clkbuf_16 repeaters on long core-tree nets for slew, which made
+the latest sinks later, and a repeater by the ``cam_pclk0`` pin added about 0.37 ns to that
+lane. Run 8's views gave ``core_clk`` 2.401 to 5.371 ns at ss.
 
-In ``shift`` the views give ``core_clk`` the same 2.401 to 5.371 ns at ss and 0.902 to
-1.992 ns at ff.
+In ``shift`` the views give ``core_clk`` the same 2.396 to 5.481 ns at ss and 0.899 to
+2.044 ns at ff.
 
 What the chip's tree must allow for:
 
@@ -193,7 +194,7 @@ What the chip's tree must allow for:
   arrival of ``core_clk`` at the block's registers, not from its pin. The chip must
   therefore bring ``core_clk`` to the block pin earlier than to the frame-store writer's
   registers by the block's insertion delay, or balance the two with the views' latency. Run
-  8's core tree is over the specification's 3.5 ns insertion target at ss, and the views'
+  9's core tree is over the specification's 3.5 ns insertion target at ss, and the views'
   figures are the ones to balance to.
 - ``cam_pclkN``: the camera budgets count from the PCLK pin, so the lane tree is part of
   the capture window and nothing needs balancing inside the chip. Data and PCLK must keep
@@ -268,7 +269,7 @@ The camera inputs are captured on the lane's own PCLK by flops placed next to th
 Data and syncs must be valid at the block pins from 2.2 ns before to 1.2 ns after the
 rising PCLK edge, which leaves the board and the pad ring the rest of the period. The lane
 report gives the window that the block itself uses, per lane, at ss and ff. The report of
-run 8's hand-off gives a spread of at most 0.268 ns at ss (lane 0) and 0.021 ns at ff,
+run 9's hand-off gives a spread of at most 0.268 ns at ss (lane 0) and 0.021 ns at ff,
 against 0.8 ns.
 
 Resets
@@ -363,23 +364,27 @@ The OpenSTA in this OpenROAD (26Q2) leaves ``set_timing_derate`` out of
 ``write_timing_model``, so the timing views carry neither the 5% nor the SRAM's 10%. The
 view check shows it: the views agree with the routed block timed without derates to 1.5
 ps, while the block's own slack with the derates is lower at the five checked ports by up
-to 0.396 ns at ss (``out_ready`` setup) and 0.138 ns at ff in run 8 (0.399 and 0.140 ns in
-run 7). Until the
+to 0.396 ns at ss (``out_ready`` setup) and 0.138 ns at ff in run 9 (the same in run 8,
+0.399 and 0.140 ns in run 7). Until the
 views carry the derates, the chip must time the block's ports flat, from the netlist and
 SPEF with the block's derates, or take the check's figures as margin.
 
 What is signed off and what is not
 ----------------------------------
 
-The block is not signed off. Run 8's whole sign-off run ended in SIGNOFF OPEN: setup is met
-at every corner, hold misses at ff by up to 0.010 ns on four scan data inputs inside the
-block, 34 pins exceed the 0.5 ns slew limit at ss, and the block's own clock report finds
-5.742 ns of core_clk insertion and 3.118 ns of skew at ss against 3.5 and 0.7 ns
-(``signoff/pending`` gives each miss and its cause). The clock checks of sign-off (port
-registers and clock slew), structure, equivalence, antennas, DRC, LVS, power and IR drop
-pass. The views above are written from run 8's database and pass their own checks, so the
-chip can start with them, but the block's timing will change when the misses are closed,
-and the views must then be taken again. The hand-off's own extraction sets the kit's typical cut resistances, as sign-off's does.
+The block is signed off. Run 9's whole sign-off run, from a clean checkout, ended in
+SIGNOFF PASS: setup is met at every corner in both modes (+0.449 ns at ss), hold at ff by
++0.052 ns, no pin exceeds its slew, capacitance or fanout limit, and structure,
+equivalence, crossings, antennas, DRC, LVS, power, IR drop and the clock checks of
+sign-off (clock slew at tt and port registers within 0.5 ns of their mean) pass. The
+project's own clock report still finds 5.857 ns of core_clk insertion and 3.239 ns of skew
+at ss against the specification's 3.5 and 0.7 ns (``signoff/pending`` gives the miss and
+its cause); the views carry the real latencies, which the chip's tree must allow for
+(Clocks). Not signed off by any check: metal density (no fill is drawn, and sign-off's DRC
+does not check density), the SRAM's own timing and power, which exist only as the typical
+view (SRAM view and derates), current density in the grid, and the derates in the timing
+views. The views above are written from run 9's database and pass their own checks. The
+hand-off's own extraction sets the kit's typical cut resistances, as sign-off's does.
 
 Bring-up sequence
 -----------------

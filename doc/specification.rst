@@ -218,7 +218,8 @@ cells, which with the SRAMs makes 3.755 mm2 and 46.0% of that die. At RTL freeze
 is derived from that figure. The core less the keep-out must hold 3.755 / 0.45 = 8.344 mm2.
 With the die's margins of 10.12 um (west and east) and 10.88 um (south and north) and a
 keep-out a fifth of the die's height, a die of 2,375 x 3,800 um (9,025,000 um2) gives
-8.335 mm2 and 45.0%, and the flow now uses it. The flow derives every coordinate below from
+8.335 mm2 and 45.0%, and the flow now uses it. The signed-off block of run 9 has 1.065 mm2
+of cells (sign-off) and 44.6% utilization (own floorplan check). The flow derives every coordinate below from
 the die size and the macro size, so the rows keep their order and channel heights on the
 larger die. Two changes came from global routing: the write channel W0 above row 0 is
 110 um high, and soft blockages keep the placer out of the A/B gaps, whose mouths
@@ -296,7 +297,8 @@ routed database of run 5 (122 mW on the workload at tt) measured:
      - ``u_alpha_store.u_ram`` supply pin at (1161.73, 551.33)
 
 Run 4's database, with the same grid on the smaller die, gave 6.73 and 7.17 mV at the same
-two SRAMs. Both rails stay under a seventh of the 3% limit, so the grid is unchanged. The
+two SRAMs, and the signed-off block of run 9 (115.8 mW) 6.25 mV (0.35%) on VDD and 6.90 mV
+(0.38%) on VSS there. Both rails stay under a seventh of the 3% limit, so the grid is unchanged. The
 drop is highest over the window SRAMs in the middle of the die and at the alpha SRAM, which
 sits under the straps fed from the east alone. The figures are estimates, because the SRAM
 power is only Liberty's plus the 4 mW that the limits add, and they take the supply at the
@@ -390,8 +392,10 @@ extracted wires the tree is later than its estimate: run 6 reads 4.940 ns of ins
 4.634 and 1.885 ns (1.721 and 0.690 ns at ff). Run 8's ECO put clkbuf_16 repeaters on arms
 and first-level nets that were still over 0.45 ns of slew, up to three more stages on the
 path to the latest sampler subtree, and read 5.742 and 3.118 ns at ss (2.129 and 1.144 ns
-at ff): each such repeater trades the slew limit against insertion and skew, and the tree
-has to meet both by itself before the ECO (design review, row 18).
+at ff). Run 9's ECO, which runs rounds until the extracted block is clean, took the tree
+to 5.857 and 3.239 ns at ss (2.183 and 1.203 ns at ff) and passed sign-off: each such
+repeater trades the slew limit against insertion and skew, and the tree has to meet both
+by itself before the ECO (design review, row 18).
 
 The five test muxes sit beside the core_clk pin, so their feed is short (0.046 pF and
 0.14 ns of slew at ss in shift mode, run 6 tree stage). Each cam_pclk tree is built by the

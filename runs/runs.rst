@@ -91,3 +91,13 @@ from a report, a review or a failing test.
      - 0
      - 0 routing, DRC and LVS clean without metal fill
      - 1.061 mm2 of cells (sign-off), 44.6%
+   * - 9, whole run with ECO rounds until the block is clean
+     - 49596bb (RTL), 9c7bcd8 (flow to routing, as runs 7 and 8), 051a3db (ECO)
+     - flow, four-round ECO (a fifth round found the block clean), GDS, whole sign-off
+       run and hand-off views, SIGNOFF PASS (own clock report open, pending)
+     - +0.449
+     - 0
+     - +0.052 (ff)
+     - 0
+     - 0 routing, DRC and LVS clean without metal fill
+     - 1.065 mm2 of cells (sign-off), 44.6%

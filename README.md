@@ -8,44 +8,54 @@ sampling and alpha-weighted seams. The result leaves as a 64-bit valid/ready wri
 to the frame-store writer. The block is one flat level with nine
 `sky130_sram_2kbyte_1rw1r_32x512_8` macros and runs its core at 78 MHz.
 
-<img src="runs/r08_routed.png" alt="Routed layout of run 8" width="320">
+<img src="runs/r09_routed.png" alt="Routed layout of run 9" width="320">
 
-The block is **not signed off**. Run 8, the whole flow and sign-off from a clean checkout on
-the frozen RTL of commit 49596bb, gave SIGNOFF OPEN: every check that failed stands in
-`signoff/pending`. Structure, equivalence, antennas, DRC, LVS, IR drop, power and the clock
-checks of sign-off pass, and setup is met at every corner in both modes (+0.424 ns at ss).
-Hold misses at ff by up to 0.010 ns on four scan data inputs, behind a clock repeater that
-the ECO's last round added, and 34 pins are over the 0.5 ns slew limit at ss, on nets that
-the last round's own repairs made or loaded (run 8 record). The ECO stage now runs rounds
-until one finds the extracted block clean, at most six; on run 8's database a fourth
-round reached +0.03 ns of hold and a fifth left 5 pins over the slew limit (trials, not
-sign-off runs). The project's own clock report finds 5.742 ns of core_clk insertion and
-3.118 ns of skew at ss in run 8 (4.634 and 1.885 ns in run 7, before the ECO's clock
-repeaters) against 3.5 and 0.7 ns. Every miss stands in `signoff/pending` with its figure
-and cause.
+The block is **signed off**: run 9, the whole flow and sign-off from a clean checkout on
+the frozen RTL of commit 49596bb, gave SIGNOFF PASS (28 checks passed, none open). Setup is
+met at every corner in both modes (+0.449 ns at ss), hold at ff by +0.052 ns, no pin is
+over its slew, capacitance or fanout limit, and DRC, LVS, antennas and IR drop pass. One
+own check of the project stays open: the core clock tree misses the specification's
+insertion and skew targets (5.857 ns and 3.239 ns at ss in run 9, against 3.5 and 0.7 ns;
+best 4.634 and 1.885 ns in run 7, before the ECO's clock repeaters). It stands in
+`signoff/pending` with its cause, and sign-off's own clock checks (clock slew, port
+registers) pass.
+
+## Release 1.0
+
+Release 1.0 is the design of commit cc387f7, on which run 9's sign-off ran, with the
+records and documents that follow it up to the tag `1.0`. Run 9 (`runs/r09_clean_run.rst`)
+backs it: one `make signoff RECORD=--record` and one `make handoff` from a clean checkout
+with an empty build folder, SIGNOFF PASS, every hand-off view built and its eight checks
+passed, and `signoff run signoff/bev_compositor.toml --release` on the same database,
+whose last lines are in the run record. What stays open is the `clock_report` row of
+`signoff/pending`: core_clk insertion and skew over the specification's 3.5 and 0.7 ns,
+best 4.634 and 1.885 ns at ss (run 7), because seven cell levels from a pin on the west
+edge cannot reach 3.5 ns at ss and the ECO's clock repeaters for slew add stages (design
+review, rows 16 to 18). The hand-off views carry no derate (integration notes, SRAM view
+and derates).
 
 ## Targets
 
-Figures come from run 8 (RTL of commit 49596bb, flow of commit 668451e to routing, and
-1cd40ea and 61b89ef for the ECO rounds, whole sign-off run) unless the row says otherwise.
-"Run N" is a record in `runs/`.
+Figures come from run 9 (RTL of commit 49596bb, flow of commit 9c7bcd8 to routing and
+051a3db for the ECO, whole sign-off run) unless the row says otherwise. "Run N" is a record
+in `runs/`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core clock | 12.82 ns at ss, hold at ff | setup +0.424 ns at ss; hold -0.010 ns at ff on 4 scan inputs (run 7: setup -0.957 ns) | run 8, sign-off |
-| camera and host clocks | 13.468 ns, 20 ns | met at every corner in both modes | run 8, sign-off |
+| core clock | 12.82 ns at ss, hold at ff | setup +0.449 ns at ss (register to register +0.659 ns); hold +0.052 ns at ff | run 9, sign-off |
+| camera and host clocks | 13.468 ns, 20 ns | met at every corner in both modes | run 9, sign-off |
 | throughput | at most 2.0 core cycles a pixel per unit | 2.0 | `test=workload` |
-| size | planned 38,000 cells | 88,857 cells from the flow's synthesis | run 8, sign-off |
-| outline | 1.6:1, long side west, 45% utilization | 2,375 x 3,800 um (9,025,000 um2), 44.6% after routing | run 8, `scripts/check_floorplan.tcl` |
-| skew | core 0.7 ns, each PCLK 0.5 ns | core 3.118 ns at ss, 1.144 ns at ff (run 7: 1.885 and 0.690 ns); PCLK at most 0.308 ns at ss and 0.121 ns at ff | run 8 extracted, `scripts/clock_report.tcl` |
-| insertion delay | core 3.5 ns, PCLK 3.0 ns | core 5.742 ns at ss, 2.129 ns at ff (run 7: 4.634 and 1.721 ns); PCLK at most 2.276 ns | run 8 extracted |
-| camera capture spread | 0.8 ns per lane at ss and ff | at most 0.268 ns at ss, 0.021 ns at ff | run 8, `scripts/lane_report.tcl` |
-| clock slew | 150 ps at tt on register clock pins | met (sign-off `clocks`, worst 136 ps) | run 8, sign-off |
-| signal slew | 0.5 ns at ss | 34 pins over, worst 0.596 ns (run 7: 153 pins) | run 8, sign-off |
-| static IR drop | 3% per rail, 4 mW per SRAM added | 0.35% (VDD) and 0.38% (VSS), fed at the met5 strap ends on the west and east edges | run 8, sign-off |
-| power | | 115.6 mW on the workload at tt | run 8, sign-off |
+| size | planned 38,000 cells | 88,857 cells from the flow's synthesis | run 9, sign-off |
+| outline | 1.6:1, long side west, 45% utilization | 2,375 x 3,800 um (9,025,000 um2), 44.6% after routing | run 9, `scripts/check_floorplan.tcl` |
+| skew | core 0.7 ns, each PCLK 0.5 ns | core 3.239 ns at ss, 1.203 ns at ff (run 7: 1.885 and 0.690 ns); PCLK at most 0.198 ns at ss and 0.071 ns at ff | run 9 extracted, `scripts/clock_report.tcl` |
+| insertion delay | core 3.5 ns, PCLK 3.0 ns | core 5.857 ns at ss, 2.183 ns at ff (run 7: 4.634 and 1.721 ns); PCLK at most 2.261 ns | run 9 extracted |
+| camera capture spread | 0.8 ns per lane at ss and ff | at most 0.268 ns at ss, 0.021 ns at ff | run 9, `scripts/lane_report.tcl` |
+| clock slew | 150 ps at tt on register clock pins | met (sign-off `clocks`, worst 137.6 ps) | run 9, sign-off |
+| signal slew | 0.5 ns at ss | met, worst 0.445 ns (an SRAM address pin; run 8: 34 pins over) | run 9, sign-off |
+| static IR drop | 3% per rail, 4 mW per SRAM added | 0.35% (VDD) and 0.38% (VSS), fed at the met5 strap ends on the west and east edges | run 9, sign-off |
+| power | | 115.8 mW on the workload at tt | run 9, sign-off |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20; both survivors proved equivalent | `make test`, `make mutant-proofs` |
-| scan | full scan, 8 chains stitched by location | 8 chains, 13,979 flops, 28,480 bits flushed through the final netlist | run 8, `scripts/scan_shift.sh` |
+| scan | full scan, 8 chains stitched by location | 8 chains, 13,979 flops, 28,480 bits flushed through the final netlist | run 9, `scripts/scan_shift.sh` |
 | coverage | 90% of lines and branches | 99.7% of lines, 99.3% of branches | `make test` |
 
 ## Build and test
@@ -66,16 +76,15 @@ sign-off run on the placed database.
 stage kept while the hash of its inputs is unchanged. The ECO stage works on the routed
 block in rounds, each on parasitics extracted by OpenRCX with the kit's rules and cut
 resistances, until a round finds no pin over 0.45 ns of slew, setup of at least 0.05 ns and
-hold of at least 0.02 ns, at most six. A round repairs slew and capacitance with the
-resizer, splits every net still over 0.45 ns of slew at ss or over its capacitance limit
+hold of at least 0.02 ns, at most six (run 9: four rounds, and a fifth found the block
+clean). A round repairs slew and capacitance with the resizer, moves the buffers that the
+resizer put in onto the routed wire of their net, splits every net still over 0.45 ns of slew at ss or over its capacitance limit
 (repeaters placed on the routed wire for a net with one load, a buf_8 for the far half of a
 signal net's loads, a twin beside a clock driver whose input has room, a repeater by the pin
 for an input port), repairs hold to 0.1 ns, and then removes delay cells that hold repair
 had stacked on paths with less than 0.3 ns of setup slack, where at least 0.25 ns of hold
 remains. It legalizes only new and resized cells and routes their nets again, each routing
-attempt in a session of its own. Run 8 ran three fixed rounds; the stopping rule came after
-it, and trials of rounds four and five on run 8's database did not yet reach a clean block
-(run 8 record). `make signoff` builds to GDS, runs the
+attempt in a session of its own. `make signoff` builds to GDS, runs the
 whole sign-off and then the project's own checks (`scripts/own_checks.sh`: clock report,
 lane report, floorplan, four-state and scan shift). `make bad-inputs` runs each own check on
 a bad input that it must fail, and `make mutant-proofs` proves the two mutants that the
