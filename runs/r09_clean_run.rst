@@ -197,4 +197,15 @@ Release run
 
 ``signoff run signoff/bev_compositor.toml --release --out build/signoff/release`` in the
 same checkout, on the same database, started while the second sign-off run was in DRC.
-RELEASE_LINES
+It took 53 minutes. Its last lines::
+
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed, 0 s
+    figures: bench_unit_cycles_per_pixel=2 bench_burst_start_ns=2.575e+05 bench_burst_end_ns=3.6251e+05 bench_cycles=28689 synth_cells=88857 die_area_um2=9.025e+06 core_area_um2=8.8964e+06 cell_area_um2=1.0648e+06 wire_length_um=5.4826e+06 power_mw=115.77 period_ns=12.82 setup_slack_ns=0.44945 hold_slack_ns=0.052154 timed_endpoints=64184 exceptions=23 excepted_endpoints=7656 max_delays_ns=42.82
+    SIGNOFF PASS bev_compositor: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+report.json gives ``"release": true``. The lock check is not applicable in a clone outside
+the project's own folder; ``signoff lock`` in the project's folder gives ``LOCK PASS`` (0 of
+1 locked files missing or changed).
