@@ -27,11 +27,11 @@ records and documents that follow it up to the tag `1.0`. Run 9 (`runs/r09_clean
 backs it: one `make signoff RECORD=--record` and one `make handoff` from a clean checkout
 with an empty build folder, SIGNOFF PASS, every hand-off view built and its eight checks
 passed, and `signoff run signoff/bev_compositor.toml --release` on the same database, which
-gave SIGNOFF PASS with 29 checks passed (its last lines are in the run record). What stays open is the `clock_report` row of
-`signoff/pending`: core_clk insertion and skew over the specification's 3.5 and 0.7 ns,
-best 4.634 and 1.885 ns at ss (run 7), because seven cell levels from a pin on the west
-edge cannot reach 3.5 ns at ss and the ECO's clock repeaters for slew add stages (design
-review, rows 16 to 18). The hand-off views carry no derate (integration notes, SRAM view
+gave SIGNOFF PASS with 29 checks passed (its last lines are in the run record). What
+stays open is the `clock_report` row of `signoff/pending`: core_clk insertion and skew over
+the specification's 3.5 and 0.7 ns, best 4.634 and 1.885 ns at ss (run 7), because seven
+cell levels from a pin on the west edge cannot reach 3.5 ns at ss and the ECO's clock
+repeaters for slew add stages (design review, rows 16 to 18). The hand-off views carry no derate (integration notes, SRAM view
 and derates).
 
 ## Targets
