@@ -188,9 +188,11 @@ CI
 --
 
 ``.ci/run`` on a clean clone of commit 051a3db with an empty home passed in 32 minutes 54
-seconds, pinned to 5 of the 15 cores while this run's ECO used 8 threads. The target is
-about 20 minutes; global placement is most of the time, and on a shared machine CI stays
-over the target by about 13 minutes.
+seconds, pinned to 5 of the 15 cores while this run's ECO used 8 threads, and on commit
+5bcc0d5, the last change to ``signoff/pending``, in 38 minutes 47 seconds beside the
+release run. Later commits change only records and the README. The target is about 20
+minutes; global placement is most of the time, and on a shared machine CI stays over the
+target by 13 to 19 minutes.
 
 Release run
 -----------
