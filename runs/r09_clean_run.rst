@@ -75,7 +75,6 @@ sign-off was run again in the same checkout on the same database, with ``--recor
 then the own checks, as ``make signoff`` runs them::
 
     N/A   rebuilt      no [[rebuilt]] view is listed
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     N/A   frozen       the configuration freezes nothing
     PASS  design       14 of 14 items passed, 3 s
     PASS  size         2 of 2 items passed, 28 s
@@ -116,7 +115,8 @@ capacitance or fanout limit at any corner (worst slew 0.445 ns at ss, an SRAM ad
 pin), clock slew at most 137.6 ps at tt, port registers within their bound of the mean,
 DRC and LVS clean, and IR drop 0.35% on VDD and 0.38% on VSS with the edge feed. Power on
 the workload is 115.8 mW at tt, and the cells take 1.065 mm2. The lock check is not
-applicable in a clone outside the project's own folder.
+applicable in a clone outside the project's own folder (its line, which names the folder
+that it looked for, is left out of the excerpt above).
 
 Against run 8, hold went from -0.010 to +0.052 ns at ff, slew misses at ss from 34 pins to
 none, and setup from +0.424 to +0.449 ns at ss.
