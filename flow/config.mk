@@ -74,7 +74,7 @@ export SETUP_SLACK_MARGIN     = 0.0
 # ROUTING
 export MIN_CLK_ROUTING_LAYER = met3
 export PRE_GLOBAL_ROUTE_TCL  = $(BLOCK_DIR)/route.tcl
-export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/antenna.tcl
+export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/long_nets.tcl
 export SKIP_ANTENNA_REPAIR   = 1
 export SKIP_INCREMENTAL_REPAIR = 0
 

@@ -1,3 +1,6 @@
+# CORE CLOCK TREE
+build_core_clock_tree
+
 # TIMING AFTER THE TREE
 # Port budgets count from the built tree, so the SDC is read again once the clocks propagate.
 # The stock script has dropped SDC_FILE by now, so the path comes as FLOW_SDC.
@@ -41,6 +44,54 @@ foreach iterm $lone {
     -buffer_name clock_lone_leaf$index -net_name clock_lone_leaf_net$index
   incr index
 }
+
+# CAMERA AND HOST TREE NETS NEAR THE SLEW LIMIT
+# The ECO leaves the clock trees alone, so a tree-builder net that the estimate puts over
+# 0.38 ns at ss, with margin for the extracted wire, is mended here. In run 9 the ECO gave two
+# such leaf nets of lanes 0 and 3 a twin. A driver below clkbuf_16 is made clkbuf_16, and a
+# clkbuf_16 gets a twin beside it that takes the half of its loads farther away.
+set index 0
+foreach net [$block getNets] {
+  if { ![string match clknet_* [$net getName]] } continue
+  set driver [$net getFirstOutput]
+  if { $driver eq "NULL" } continue
+  set inst [$driver getInst]
+  set slew [get_property [get_pins "[$inst getName]/X"] slew_max]
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      set slew [expr { max($slew, [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]) }]
+    }
+  }
+  if { $slew <= 0.38 } continue
+  set master [[$inst getMaster] getName]
+  if { $master ne "sky130_fd_sc_hd__clkbuf_16" } {
+    $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+    puts [format "clock: %s at %.3f ns, %s made clkbuf_16" [$net getName] $slew $master]
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } continue
+    lassign [[$iterm getInst] getLocation] lx ly
+    lappend loads [list $iterm [expr { abs($lx - $x) + abs($ly - $y) }]]
+  }
+  set far [lrange [lsort -integer -index 1 $loads] [expr { [llength $loads] / 2 }] end]
+  set twin [odb::dbInst_create $block [$inst getMaster] clock_twin$index]
+  $twin setLocation $x $y
+  $twin setPlacementStatus PLACED
+  [$twin findITerm A] connect [[$inst findITerm A] getNet]
+  set twin_net [odb::dbNet_create $block clock_twin_net$index]
+  $twin_net setSigType CLOCK
+  [$twin findITerm X] connect $twin_net
+  foreach load $far {
+    [lindex $load 0] disconnect
+    [lindex $load 0] connect $twin_net
+  }
+  puts [format "clock: %s at %.3f ns, %d of %d loads to a twin" [$net getName] $slew [llength $far] [llength $loads]]
+  incr index
+}
+global_connect
 estimate_parasitics -placement
 
 # LONG NETS

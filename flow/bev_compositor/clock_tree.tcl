@@ -1,36 +1,23 @@
 source $::env(BLOCK_DIR)/setup.tcl
 
-# CORE CLOCK TREE
-# The core_clk tree is built here, level by level from the registers up, and the tree builder
-# builds only the camera and host trees. Every core_clk register and SRAM clock pin sits below
-# the same chain of cells:
-#   pin buffer, arm, first level, second level, gate, branch, leaf
-# An ungated group has a clkbuf_4 in place of the gate, so that it is neither early nor delayed
-# by a balancing chain.
-set block [ord::get_db_block]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-
-set leaf_master   sky130_fd_sc_hd__clkbuf_8
-set buffer_master sky130_fd_sc_hd__clkbuf_16
-set stand_master  sky130_fd_sc_hd__clkbuf_4
-set leaf_sinks    20       ;# sinks a leaf
-set leaf_span     120      ;# um
-set branch_leaves 12
-set branch_span   500
-set second_fanout 8
-set second_span   300
-set first_fanout  6
-set first_span    800
-set arm_fanout    2
-set arm_span      1600
-
 # HELPERS
+set ::dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+# Input capacitance of a pin, the larger over the loaded corners
+proc pin_cap { iterm } {
+  set master [[$iterm getInst] getMaster]
+  set cap 0.0
+  foreach lib_pin [get_lib_pins -quiet */[$master getName]/[[$iterm getMTerm] getName]] {
+    set cap [expr { max($cap, [get_property $lib_pin capacitance]) }]
+  }
+  return $cap
+}
+
 proc sink_of { iterm } {
   lassign [$iterm getAvgXY] found x y
   if { !$found } {
     lassign [[$iterm getInst] getLocation] x y
   }
-  return [list $iterm $x $y]
+  return [list $iterm $x $y [pin_cap $iterm]]
 }
 
 proc centroid { sinks } {
@@ -53,6 +40,22 @@ proc net_loads { net } {
   return $loads
 }
 
+# Estimated capacitance of a net from a driver at the centroid to the sinks, in pF. The wire
+# is the larger of the half perimeter and the usual Steiner estimate for scattered points.
+proc group_cap { sinks } {
+  set xs [lmap sink $sinks { expr { [lindex $sink 1] / 1000.0 } }]
+  set ys [lmap sink $sinks { expr { [lindex $sink 2] / 1000.0 } }]
+  set width  [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  set count [llength $sinks]
+  set wire [expr { max($width + $height, 0.8 * sqrt($count * max($width, 10.0) * max($height, 10.0))) }]
+  set pins 0.0
+  foreach sink $sinks {
+    set pins [expr { $pins + [lindex $sink 3] }]
+  }
+  return [expr { $pins + $wire * $::wire_cap }]
+}
+
 # Channel of a point: the band between two SRAM rows, the inside of a row (the A/B gap or
 # the west margin), or the east column
 proc channel_of { x y } {
@@ -71,11 +74,15 @@ proc channel_of { x y } {
   return band$band
 }
 
-# Recursive bisection at the median of the longer side, until a group has at most max_count
-# sinks and spans at most max_span um each way. Groups of 500 um or less are first split by
-# channel, since a short net that crosses an SRAM row has no tracks to do it.
-proc split_sinks { sinks max_count max_span } {
-  if { $max_span <= 500 } {
+# Recursive bisection at the median of the longer side, until a group's estimated net fits
+# max_cap and, where given, spans at most max_span um each way. Groups of 500 um or less are
+# first split by channel, since a short net that crosses an SRAM row has no tracks to do it.
+proc split_sinks { sinks max_cap { max_span 0 } } {
+  set xs [lmap sink $sinks { lindex $sink 1 }]
+  set ys [lmap sink $sinks { lindex $sink 2 }]
+  set width  [expr { ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($::dbu) }]
+  set height [expr { ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::dbu) }]
+  if { $width <= 500 && $height <= 500 } {
     set channels [dict create]
     foreach sink $sinks {
       dict lappend channels [channel_of [lindex $sink 1] [lindex $sink 2]] $sink
@@ -83,52 +90,149 @@ proc split_sinks { sinks max_count max_span } {
     if { [dict size $channels] > 1 } {
       set groups {}
       dict for {channel members} $channels {
-        set groups [concat $groups [split_sinks $members $max_count $max_span]]
+        set groups [concat $groups [split_sinks $members $max_cap $max_span]]
       }
       return $groups
     }
   }
-  set span [expr { round($max_span * [[ord::get_db_tech] getDbUnitsPerMicron]) }]
-  set xs [lmap sink $sinks { lindex $sink 1 }]
-  set ys [lmap sink $sinks { lindex $sink 2 }]
-  set width  [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
-  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
-  if { [llength $sinks] <= $max_count && $width <= $span && $height <= $span } {
+  set fits [expr { [group_cap $sinks] <= $max_cap }]
+  if { $max_span > 0 && ($width > $max_span || $height > $max_span) } {
+    set fits 0
+  }
+  if { $fits || [llength $sinks] == 1 } {
     return [list $sinks]
   }
   set sorted [lsort -integer -index [expr { $width >= $height ? 1 : 2 }] $sinks]
   set half [expr { [llength $sorted] / 2 }]
-  return [concat [split_sinks [lrange $sorted 0 [expr { $half - 1 }]] $max_count $max_span] \
-    [split_sinks [lrange $sorted $half end] $max_count $max_span]]
+  return [concat [split_sinks [lrange $sorted 0 [expr { $half - 1 }]] $max_cap $max_span] \
+    [split_sinks [lrange $sorted $half end] $max_cap $max_span]]
 }
 
-# A clock buffer at x y driving loads, with its input left open; returns the input as a sink
-proc clock_buffer { level master_name name x y loads } {
+proc output_term { inst } {
+  foreach term {X Y GCLK} {
+    if { [$inst findITerm $term] ne "NULL" } {
+      return $term
+    }
+  }
+}
+
+proc input_term { inst } {
+  return [expr { [$inst findITerm A] eq "NULL" ? "CLK" : "A" }]
+}
+
+# Compact groups for the upper levels: k-means on position, with the smallest k whose groups
+# all fit max_cap. Seeds are spread by taking the farthest remaining sink each time.
+proc cluster_sinks { sinks max_cap } {
+  set count [llength $sinks]
+  set total [group_cap $sinks]
+  for { set k [expr { max(1, int(ceil($total / $max_cap))) }] } { $k < $count } { incr k } {
+    set centers [list [lrange [lindex $sinks 0] 1 2]]
+    while { [llength $centers] < $k } {
+      set best {}
+      set best_distance -1
+      foreach sink $sinks {
+        set nearest 1e18
+        foreach center $centers {
+          set distance [expr { abs([lindex $sink 1] - [lindex $center 0]) + abs([lindex $sink 2] - [lindex $center 1]) }]
+          set nearest [expr { min($nearest, $distance) }]
+        }
+        if { $nearest > $best_distance } {
+          set best_distance $nearest
+          set best [lrange $sink 1 2]
+        }
+      }
+      lappend centers $best
+    }
+    for { set iteration 0 } { $iteration < 20 } { incr iteration } {
+      set groups [lrepeat $k {}]
+      foreach sink $sinks {
+        set nearest 1e18
+        set index 0
+        for { set i 0 } { $i < $k } { incr i } {
+          set center [lindex $centers $i]
+          set distance [expr { abs([lindex $sink 1] - [lindex $center 0]) + abs([lindex $sink 2] - [lindex $center 1]) }]
+          if { $distance < $nearest } {
+            set nearest $distance
+            set index $i
+          }
+        }
+        lset groups $index [concat [lindex $groups $index] [list $sink]]
+      }
+      set groups [lsearch -all -inline -not -exact $groups {}]
+      set k [llength $groups]
+      set centers [lmap group $groups { centroid $group }]
+    }
+    set fits 1
+    foreach group $groups {
+      if { [group_cap $group] > $max_cap } {
+        set fits 0
+        break
+      }
+    }
+    if { $fits } {
+      return $groups
+    }
+  }
+  return [lmap sink $sinks { list $sink }]
+}
+
+# A clock cell at x y driving loads, with its input left open; returns the input as a sink
+proc clock_cell { level master_name name x y loads } {
   lappend ::clock_levels($level) $name
   set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
-  [$buffer findITerm X] connect $net
+  [$cell findITerm [output_term $cell]] connect $net
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect $net
   }
-  return [sink_of [$buffer findITerm A]]
+  return [sink_of [$cell findITerm A]]
 }
 
-# One buffer for each group of sinks, at the group's centroid; returns their inputs
-proc buffer_groups { level master_name prefix sinks max_count max_span } {
+# One cell for each group of sinks, at the group's centroid; returns their inputs
+proc drive_groups { level master_name prefix sinks max_cap grouping } {
   set inputs {}
-  foreach group [split_sinks $sinks $max_count $max_span] {
+  set largest 0.0
+  set groups [expr { $grouping eq "compact" ? [cluster_sinks $sinks $max_cap] : [split_sinks $sinks $max_cap] }]
+  foreach group $groups {
     lassign [centroid $group] x y
-    lappend inputs [clock_buffer $level $master_name $prefix[llength $inputs] $x $y \
+    lappend inputs [clock_cell $level $master_name $prefix[llength $inputs] $x $y \
       [lmap sink $group { lindex $sink 0 }]]
+    set largest [expr { max($largest, [group_cap $group]) }]
   }
+  puts [format "clock_tree: %-12s %4d cells, nets up to %.3f pF estimated" $level [llength $inputs] $largest]
   return $inputs
 }
+
+proc sta_pin { inst term } {
+  return [get_pins "[$inst getName]/$term"]
+}
+
+# Latest sink arrival below every tree cell, from one pass over the sinks
+proc latest_below {} {
+  set latest [dict create]
+  dict for {leaf pins} $::leaf_sinks {
+    set arrival 0.0
+    foreach pin $pins {
+      set arrival [expr { max($arrival, [get_property $pin arrival_max_rise]) }]
+    }
+    set name $leaf
+    while { 1 } {
+      if { [dict exists $latest $name] && [dict get $latest $name] >= $arrival } break
+      dict set latest $name $arrival
+      if { ![dict exists $::tree_parent $name] } break
+      set name [dict get $::tree_parent $name]
+    }
+  }
+  return $latest
+}
+
+set block [ord::get_db_block]
+set dbu $::dbu
 
 # LOCKUP LATCHES
 # Stitching put each lockup latch halfway between the two flops that it joins, often far from
@@ -156,157 +260,263 @@ foreach inst [macro_instances sky130_sram_2kbyte_1rw1r_32x512_8 {.}] {
 }
 set ::macro_rows [lsort -integer -index 0 $::macro_rows]
 
-# SINKS OF THE CORE CLOCK PIN
-set pin_net [[$block findBTerm core_clk] getNet]
-set gates {}
-set ungated {}
-set mux_inputs {}
-foreach iterm [net_loads $pin_net] {
-  switch -glob [[[$iterm getInst] getMaster] getName] {
-    *__sdlclkp_* { lappend gates [$iterm getInst] }
-    *__mux2_*    { lappend mux_inputs $iterm }
-    default      { lappend ungated [sink_of $iterm] }
+# CORE CLOCK TREE
+# The core_clk tree is built here from the registers up, and the tree builder builds only the
+# camera and host trees. Every core_clk sink sits below the same chain of cells:
+#   pin inverter, tap inverter, spine inverter, arm inverter, zone buffer, distribution
+#   buffer, leaf
+# A leaf is a clock gate or a clone of it beside its own cluster of registers, or a clock
+# buffer for ungated registers and SRAM clock pins. Each level's groups are split until the
+# estimated net capacitance fits the level's cap, so that every clock pin meets the slew limit
+# at ss without repair after routing.
+# The flow clones clock inverters after this script and before the tree builder, which
+# would take the trunk and arms apart, so clock.tcl builds the tree after the tree builder.
+proc build_core_clock_tree {} {
+  set block [ord::get_db_block]
+  set dbu $::dbu
+
+  set leaf_master     sky130_fd_sc_hd__clkbuf_8
+  set buffer_master   sky130_fd_sc_hd__clkbuf_16
+  set inverter_master sky130_fd_sc_hd__clkinv_16
+  set leaf_cap     0.04   ;# pF, about 0.22 ns of slew at ss for sdlclkp_4
+  set leaf_span    100    ;# um
+  set buffer_cap   0.24   ;# distribution
+  set zone_cap     0.30
+  set arm_cap      0.40
+  set spine_cap    0.45
+  set tap_cap      0.30
+  # The flow's placement estimate of met3. Run 9's extracted clock nets at ss carry 0.14 to
+  # 0.20 fF/um, so the caps leave a margin for the routed wire.
+  set ::wire_cap 0.215e-3 ;# pF/um
+
+  # SINKS OF THE CORE CLOCK PIN
+  set pin_net [[$block findBTerm core_clk] getNet]
+  set gates {}
+  set ungated {}
+  set mux_inputs {}
+  foreach iterm [net_loads $pin_net] {
+    switch -glob [[[$iterm getInst] getMaster] getName] {
+      *__sdlclkp_* { lappend gates [$iterm getInst] }
+      *__mux2_*    { lappend mux_inputs $iterm }
+      default      { lappend ungated [sink_of $iterm] }
+    }
   }
-}
-puts "clock_tree: core_clk has [llength $gates] clock gates, [llength $ungated] ungated sinks and [llength $mux_inputs] test muxes"
+  puts "clock_tree: core_clk has [llength $gates] clock gates, [llength $ungated] ungated sinks and [llength $mux_inputs] test muxes"
 
-# GATES
-# sdlclkp_4 reaches the 0.5 ns slew limit at about 0.09 pF at ss, so a gate drives only its
-# branch buffers, which stand beside it at the centroid of its leaves.
-set gate_inputs {}
-foreach gate $gates {
-  set output [[$gate findITerm GCLK] getNet]
-  set name [regsub -all {[^A-Za-z0-9_]} [$gate getName] _]
-  set leaves [buffer_groups leaf $leaf_master ${name}_leaf [lmap iterm [net_loads $output] { sink_of $iterm }] \
-    $leaf_sinks $leaf_span]
-  lassign [centroid $leaves] x y
-  $gate setLocation $x $y
-  $gate setPlacementStatus PLACED
-  set index 0
-  foreach group [split_sinks $leaves $branch_leaves $branch_span] {
-    set branch [clock_buffer branch $buffer_master ${name}_branch$index $x $y [lmap sink $group { lindex $sink 0 }]]
-    [lindex $branch 0] connect $output
-    incr index
+  # GATES AND THEIR CLONES
+  # A gate whose registers spread wider than one leaf is cloned: each clone takes the same
+  # enable, test enable and clock, stands at its own cluster and drives it directly, so no
+  # branch or leaf buffer follows a gate. The first cluster keeps the gate itself.
+  set leaf_inputs {}
+  set clones 0
+  foreach gate $gates {
+    set output [[$gate findITerm GCLK] getNet]
+    set name [regsub -all {[^A-Za-z0-9_]} [$gate getName] _]
+    set clusters [split_sinks [lmap iterm [net_loads $output] { sink_of $iterm }] $leaf_cap $leaf_span]
+    lassign [centroid [lindex $clusters 0]] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    lappend ::clock_levels(leaf) [$gate getName]
+    lappend leaf_inputs [sink_of [$gate findITerm CLK]]
+    set index 0
+    foreach cluster [lrange $clusters 1 end] {
+      lassign [centroid $cluster] x y
+      set clone [odb::dbInst_create $block [$gate getMaster] ${name}_clone$index]
+      $clone setLocation $x $y
+      $clone setPlacementStatus PLACED
+      foreach term {CLK GATE SCE} {
+        [$clone findITerm $term] connect [[$gate findITerm $term] getNet]
+      }
+      set clone_net [odb::dbNet_create $block ${name}_clone${index}_net]
+      $clone_net setSigType CLOCK
+      [$clone findITerm GCLK] connect $clone_net
+      foreach sink $cluster {
+        [lindex $sink 0] disconnect
+        [lindex $sink 0] connect $clone_net
+      }
+      lappend ::clock_levels(leaf) [$clone getName]
+      lappend leaf_inputs [sink_of [$clone findITerm CLK]]
+      incr index
+      incr clones
+    }
   }
-  lappend gate_inputs [sink_of [$gate findITerm CLK]]
-  lappend ::clock_levels(gate) [$gate getName]
-}
+  puts "clock_tree: [llength $gates] gates and $clones clones"
 
-# UNGATED REGISTERS AND SRAM CLOCK PINS
-set leaves [buffer_groups leaf $leaf_master core_clk_leaf $ungated $leaf_sinks $leaf_span]
-set index 0
-foreach group [split_sinks $leaves $branch_leaves $branch_span] {
-  lassign [centroid $group] x y
-  set branch [clock_buffer branch $buffer_master core_clk_branch$index $x $y [lmap sink $group { lindex $sink 0 }]]
-  lappend gate_inputs [clock_buffer gate $stand_master core_clk_stand_in$index $x $y [list [lindex $branch 0]]]
-  incr index
-}
-puts "clock_tree: [llength $gate_inputs] gates and stand-ins"
-
-# DISTRIBUTION
-set seconds [buffer_groups second $buffer_master core_clk_second $gate_inputs $second_fanout $second_span]
-set firsts [buffer_groups first $buffer_master core_clk_first $seconds $first_fanout $first_span]
-puts "clock_tree: [llength $seconds] second-level and [llength $firsts] first-level buffers"
-
-# ARMS AND PIN BUFFER
-# The arms stand at the A/B gap on S23, where the clock turns north, south and east, and each
-# drives at most two first-level buffers. The pin buffer at the west edge drives the arms.
-set pin_box [[$block findBTerm core_clk] getBBox]
-set pin_y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
-set sram_a [lindex [macro_instances sky130_sram_2kbyte_1rw1r_32x512_8 {^u_lane2\..*u_ram_a\.}] 0]
-set sram_b [lindex [macro_instances sky130_sram_2kbyte_1rw1r_32x512_8 {^u_lane2\..*u_ram_b\.}] 0]
-set gap_x [expr { ([[$sram_a getBBox] xMax] + [[$sram_b getBBox] xMin]) / 2 }]
-set arms {}
-foreach group [split_sinks $firsts $arm_fanout $arm_span] {
-  lappend arms [clock_buffer arm $buffer_master core_clk_arm[llength $arms] $gap_x $pin_y \
-    [lmap sink $group { lindex $sink 0 }]]
-}
-set edge_x [expr { round(20 * $dbu) }]
-set pin_buffer [clock_buffer pin $buffer_master core_clk_pin $edge_x $pin_y [lmap sink $arms { lindex $sink 0 }]]
-[lindex $pin_buffer 0] connect $pin_net
-puts "clock_tree: [llength $arms] arms"
-
-# The test muxes at the roots of the other trees take core_clk in shift mode only.
-set test_buffer [clock_buffer test sky130_fd_sc_hd__clkbuf_8 core_clk_test $edge_x $pin_y $mux_inputs]
-[lindex $test_buffer 0] connect $pin_net
-
-# BALANCING
-# Level by level from the leaves up, each cell is sized so that the mean arrival below it,
-# counted from its input, comes close to the level's target. The target is the 90th
-# percentile of what each cell reaches at its fastest size, so that a few heavily loaded
-# cells do not slow the whole tree. Leaves keep sizes whose slew suits a register clock pin.
-set_propagated_clock [get_clocks core_clk]
-
-# Database names keep the netlist's escapes, which the pin search reads as literal brackets.
-proc sta_pin { inst term } {
-  return [get_pins "[$inst getName]/$term"]
-}
-
-proc output_term { inst } {
-  return [expr { [$inst findITerm X] eq "NULL" ? "GCLK" : "X" }]
-}
-
-proc input_term { inst } {
-  return [expr { [$inst findITerm A] eq "NULL" ? "CLK" : "A" }]
-}
-
-# Mean over the loads of their arrival plus the delay below them, less the input arrival
-proc arrival_below { inst } {
-  global below
-  set sum 0.0
-  set count 0
-  foreach load [net_loads [[$inst findITerm [output_term $inst]] getNet]] {
-    set load_inst [$load getInst]
-    set arrival [get_property [sta_pin $load_inst [[$load getMTerm] getName]] arrival_max_rise]
-    set delay_below [expr { [dict exists $below [$load_inst getName]] ? [dict get $below [$load_inst getName]] : 0.0 }]
-    set sum [expr { $sum + $arrival + $delay_below }]
-    incr count
+  # UNGATED REGISTERS AND SRAM CLOCK PINS
+  foreach group [split_sinks $ungated $leaf_cap $leaf_span] {
+    lassign [centroid $group] x y
+    lappend leaf_inputs [clock_cell leaf $leaf_master core_clk_leaf[llength $leaf_inputs] $x $y \
+      [lmap sink $group { lindex $sink 0 }]]
   }
-  set input [get_property [sta_pin $inst [input_term $inst]] arrival_max_rise]
-  return [expr { $sum / $count - $input }]
-}
+  puts "clock_tree: [llength $::clock_levels(leaf)] leaves"
 
-# A swap in the database keeps each corner's own Liberty cell, which replace_cell with a cell
-# from one library would not. It also drops the estimated wires of the net that the cell loads,
-# so the estimate is renewed before each level is judged.
-proc resize { inst size } {
-  $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$size]
-  sta::find_timing_cmd 0
-}
+  # DISTRIBUTION
+  # The zone and distribution buffers fan the tree out near the leaves, where a level has many
+  # loads and clkbuf_16 keeps each input at 7.5 fF. The arms and spines above them carry long
+  # wires to a few loads each, so they are clock inverters, which take about half the delay of
+  # a clock buffer at the same load. Their groups are made compact by k-means, since a
+  # bisection by count pairs cells that lie far apart.
+  set distribution [drive_groups distribution $buffer_master core_clk_distribution $leaf_inputs $buffer_cap bisection]
+  set zones [drive_groups zone $buffer_master core_clk_zone $distribution $zone_cap bisection]
+  set arms [drive_groups arm $inverter_master core_clk_arm $zones $arm_cap compact]
+  set spines [drive_groups spine $inverter_master core_clk_spine $arms $spine_cap compact]
+  set upper_levels {distribution zone arm spine}
 
-set ::below [dict create]
-set buffer_sizes {clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16}
-foreach {level sizes slew_limit} [list leaf {clkbuf_4 clkbuf_8 clkbuf_16} 0.22 branch $buffer_sizes 0.45 \
-    gate $buffer_sizes 0.45 second $buffer_sizes 0.45 first $buffer_sizes 0.45 arm $buffer_sizes 0.45] {
-  estimate_parasitics -placement
-  set options [dict create]
-  set fastest {}
-  foreach name $::clock_levels($level) {
-    set inst [$block findInst $name]
-    set cell_sizes [expr { [string match *sdlclkp* [[$inst getMaster] getName]] ? {sdlclkp_1 sdlclkp_2 sdlclkp_4} : $sizes }]
-    set choices {}
-    foreach size $cell_sizes {
-      resize $inst $size
-      if { [get_property [sta_pin $inst [output_term $inst]] slew_max] <= $slew_limit || $size eq [lindex $cell_sizes end] } {
-        lappend choices [list $size [arrival_below $inst]]
+  # TRUNK
+  # The pin inverter drives a trunk east along S23, and each spine hangs on it from a tap
+  # inverter on the trunk at the spine's own x. Taps at the centroid of their spines put up to
+  # 0.62 pF on the pin inverter's net, where the trunk takes 0.48 pF. The four inversions of
+  # pin, tap, spine and arm give each leaf the pin's own edge.
+  set pin_box [[$block findBTerm core_clk] getBBox]
+  set pin_y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
+  set edge_x [expr { round(20 * $dbu) }]
+  drive_groups tap $inverter_master core_clk_tap $spines $tap_cap compact
+  foreach name $::clock_levels(tap) {
+    set tap [$block findInst $name]
+    $tap setLocation [lindex [$tap getLocation] 0] $pin_y
+  }
+  set taps [lmap name $::clock_levels(tap) { sink_of [[$block findInst $name] findITerm A] }]
+  set pin_cell [clock_cell pin $inverter_master core_clk_pin $edge_x $pin_y [lmap tap $taps { lindex $tap 0 }]]
+  [lindex $pin_cell 0] connect $pin_net
+  set trunk [concat $taps [list [sink_of [[$block findInst core_clk_pin] findITerm Y]]]]
+  puts [format "clock_tree: pin inverter drives %d taps, %.3f pF estimated" [llength $taps] [group_cap $trunk]]
+
+  # The test muxes at the roots of the other trees take core_clk in shift mode only.
+  set test_buffer [clock_cell test sky130_fd_sc_hd__clkbuf_8 core_clk_test $edge_x $pin_y $mux_inputs]
+  [lindex $test_buffer 0] connect $pin_net
+  detailed_placement
+
+  # BALANCING
+  # Top-down, a cell below the pin inverter whose latest sink comes early against the latest
+  # sink of the whole tree gets one delay cell in front of its input, chosen so that its latest
+  # sink comes as close as it can without going past. The latest branch gets none, and a delay cell drives one
+  # input only, so its own slew stays small. Cells are tried a level at a time, all cells of the
+  # level at once, because a new cell or a swap drops the estimated wire of the nets that it
+  # touches and only a full estimate restores it. What a level leaves is taken by the level below.
+  set_propagated_clock [get_clocks core_clk]
+  set delay_sizes {clkbuf_2 clkdlybuf4s15_2 clkdlybuf4s18_2 clkdlybuf4s25_2 clkdlybuf4s50_2}
+  set delay_floor 0.05      ;# ns, no delay cell for less
+
+  # Tree cells below the pin inverter, with their parents and the sink pins of each leaf
+  set ::tree_parent [dict create]
+  set ::leaf_sinks [dict create]
+  foreach level [concat tap $upper_levels leaf] {
+    foreach name $::clock_levels($level) {
+      set inst [$block findInst $name]
+      set driver [[[$inst findITerm [input_term $inst]] getNet] getFirstOutput]
+      dict set ::tree_parent $name [[$driver getInst] getName]
+      if { $level eq "leaf" } {
+        dict set ::leaf_sinks $name [lmap iterm [net_loads [[$inst findITerm [output_term $inst]] getNet]] {
+          sta_pin [$iterm getInst] [[$iterm getMTerm] getName] }]
       }
     }
-    dict set options $name $choices
-    lappend fastest [tcl::mathfunc::min {*}[lmap choice $choices { lindex $choice 1 }]]
   }
-  set sorted [lsort -real $fastest]
-  set target [lindex $sorted [expr { int(0.9 * ([llength $sorted] - 1)) }]]
-  dict for {name choices} $options {
-    set errors [lmap choice $choices { list [lindex $choice 0] [expr { abs([lindex $choice 1] - $target) }] }]
-    resize [$block findInst $name] [lindex [lsort -real -index 1 $errors] 0 0]
+
+  set index 0
+  foreach level [concat tap [lreverse $upper_levels] leaf] {
+    estimate_parasitics -placement
+    set baseline [latest_below]
+    set target [dict get $baseline core_clk_pin]
+    set early {}
+    foreach name $::clock_levels($level) {
+      if { $target - [dict get $baseline $name] > $delay_floor } {
+        lappend early $name
+      }
+    }
+    if { [llength $early] == 0 } continue
+
+    # one delay cell in front of each early cell, beside it
+    set delays [dict create]
+    foreach name $early {
+      set inst [$block findInst $name]
+      set input [$inst findITerm [input_term $inst]]
+      set parent_net [$input getNet]
+      set delay [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__[lindex $delay_sizes 0]] core_clk_delay$index]
+      $delay setLocation {*}[$inst getLocation]
+      $delay setPlacementStatus PLACED
+      set delay_net [odb::dbNet_create $block core_clk_delay${index}_net]
+      $delay_net setSigType CLOCK
+      [$delay findITerm A] connect $parent_net
+      [$delay findITerm X] connect $delay_net
+      $input disconnect
+      $input connect $delay_net
+      dict set delays $name $delay
+      incr index
+    }
+
+    # every size in turn
+    set results [dict create]
+    foreach size $delay_sizes {
+      dict for {name delay} $delays {
+        $delay swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$size]
+      }
+      estimate_parasitics -placement
+      set latest [latest_below]
+      dict for {name delay} $delays {
+        dict lappend results $name [list $size [dict get $latest $name]]
+      }
+    }
+
+    # the latest arrival that stays within the target, or none
+    set inserted 0
+    set short 0.0
+    dict for {name delay} $delays {
+      set best ""
+      set best_latest [dict get $baseline $name]
+      foreach result [dict get $results $name] {
+        lassign $result size latest
+        if { $latest <= $target + 0.01 && $latest > $best_latest } {
+          set best $size
+          set best_latest $latest
+        }
+      }
+      if { $best eq "" } {
+        set inst [$block findInst $name]
+        set input [$inst findITerm [input_term $inst]]
+        set parent_net [[$delay findITerm A] getNet]
+        set delay_net [$input getNet]
+        $input disconnect
+        $input connect $parent_net
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $delay_net
+      } else {
+        $delay swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$best]
+        lappend ::clock_levels(delay) [$delay getName]
+        dict set ::tree_parent $name [$delay getName]
+        dict set ::tree_parent [$delay getName] [[[[$delay findITerm A] getNet] getFirstOutput] getInst] getName]
+        incr inserted
+      }
+      set short [expr { max($short, $target - $best_latest) }]
+    }
+    puts [format "clock_tree: %-12s %4d early cells, %4d delay cells, up to %.3f ns short of %.3f ns" $level \
+      [llength $early] $inserted $short $target]
   }
+  detailed_placement
   estimate_parasitics -placement
-  foreach name $::clock_levels($level) {
-    dict set ::below $name [arrival_below [$block findInst $name]]
-  }
-  puts [format "clock_tree: %-6s %4d cells, target %.3f ns below the input" $level [llength $::clock_levels($level)] $target]
+  unset_propagated_clock [get_clocks core_clk]
 }
-unset_propagated_clock [get_clocks core_clk]
+
+# CLOCK PORT BUFFERS
+# The test muxes at the roots of the camera and host trees sit beside the core_clk pin, up to
+# 1.9 mm from their own clock pins, and run 9's ECO had to put a clkbuf_16 by the cam_pclk0
+# pin for slew. Each such port gets that buffer here, 20 um inside its pin.
+foreach port {cam_pclk0 cam_pclk1 cam_pclk2 cam_pclk3 apb_clk} {
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  lassign [$bterm getFirstPinLocation] found pin_x pin_y
+  set loads [lmap iterm [net_loads $net] { sink_of $iterm }]
+  set reach 0
+  foreach load $loads {
+    set reach [expr { max($reach, abs([lindex $load 1] - $pin_x) + abs([lindex $load 2] - $pin_y)) }]
+  }
+  if { $reach < 300 * $dbu } continue
+  set die [$block getDieArea]
+  set x [expr { min(max($pin_x, [$die xMin] + 20 * $dbu), [$die xMax] - 20 * $dbu) }]
+  set y [expr { min(max($pin_y, [$die yMin] + 20 * $dbu), [$die yMax] - 20 * $dbu) }]
+  set buffer [clock_cell port sky130_fd_sc_hd__clkbuf_16 ${port}_buffer $x $y [lmap load $loads { lindex $load 0 }]]
+  [lindex $buffer 0] connect $net
+  puts [format "clock_tree: %s gets a clkbuf_16 by its pin, %.0f um from its farthest load" $port [expr { $reach / double($dbu) }]]
+}
 
 # OTHER CLOCKS
 # With a list of nets the tree builder builds only those, so every net of the camera and host
@@ -323,7 +533,8 @@ while { [llength $pending] > 0 } {
   foreach iterm [net_loads $net] {
     switch -glob [[[$iterm getInst] getMaster] getName] {
       *__sdlclkp_* { lappend pending [[[$iterm getInst] findITerm GCLK] getNet] }
-      *__mux2_*    { lappend pending [[[$iterm getInst] findITerm X] getNet] }
+      *__mux2_*    -
+      *__clkbuf_*  { lappend pending [[[$iterm getInst] findITerm X] getNet] }
       default      { incr registers }
     }
   }

@@ -23,6 +23,59 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/eco${eco_round}_electrical_before.rpt
 
+# CLOCK NETS
+# The ECO leaves the clock trees alone. A clock net over a limit is a fault of the tree stage
+# and is fixed there (the ECO's twins and repeaters on clock nets took run 9's core insertion
+# from 4.6 to 5.9 ns), so its pins are reported and not counted against convergence.
+proc clock_net { net } {
+  if { [$net getSigType] eq "CLOCK" } {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if { [$iterm isOutputSignal] && [string match {*__*clk*} [$master getName]] } {
+      return 1
+    }
+    if { [$iterm isInputSignal] && ([string match {*__clk*} [$master getName]]
+         || [lsearch -exact {CLK GATE_N clk0 clk1} [[$iterm getMTerm] getName]] >= 0) } {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc pin_net { pin_name } {
+  set block [ord::get_db_block]
+  set pin [get_pins -quiet $pin_name]
+  if { [llength $pin] != 1 } {
+    set pin [get_pins -quiet [string map {"[" "\\[" "]" "\\]"} $pin_name]]
+  }
+  if { [llength $pin] == 1 } {
+    return [[sta::sta_to_db_pin $pin] getNet]
+  }
+  set bterm [$block findBTerm $pin_name]
+  return [expr { $bterm eq "NULL" ? "NULL" : [$bterm getNet] }]
+}
+
+# Pins over a limit in a violators report: the count off the clock trees, and the clock pins
+proc electrical_misses { report } {
+  set count 0
+  set clock_pins {}
+  set channel [open $report]
+  foreach line [split [read $channel] "\n"] {
+    if { [regexp {^(\S+)\s+[0-9.e-]+\s+[0-9.e-]+\s+-[0-9.e-]+ \(VIOLATED\)} $line -> pin_name] } {
+      set net [pin_net $pin_name]
+      if { $net ne "NULL" && [clock_net $net] } {
+        lappend clock_pins $pin_name
+      } else {
+        incr count
+      }
+    }
+  }
+  close $channel
+  return [list $count $clock_pins]
+}
+
 # CONVERGENCE
 # Each round's own repairs can leave a few new misses on nets that it made, which have no
 # wires while it works (run 8: 25 pins over 0.5 ns and hold at -0.01 ns after three rounds).
@@ -31,12 +84,16 @@ report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/e
 # both corners. That round writes its input as 5_route.odb and changes nothing. The last
 # round allowed (ECO_ROUNDS) writes 5_route.odb whatever it finds.
 set_max_transition 0.45 [current_design]
-set electrical [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
+report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/eco${eco_round}_electrical_limits.rpt
 set_max_transition 0.5 [current_design]
+lassign [electrical_misses $::env(REPORTS_DIR)/eco${eco_round}_electrical_limits.rpt] electrical clock_pins
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
 puts [format "eco: round %d reads %d pins over 0.45 ns or their capacitance limit, setup %.3f ns, hold %.3f ns" \
   $eco_round $electrical [expr { $setup_slack * 1e9 }] [expr { $hold_slack * 1e9 }]]
+if { [llength $clock_pins] > 0 } {
+  puts "eco: [llength $clock_pins] clock tree pins over the limit, left to the tree stage: [lrange $clock_pins 0 9]"
+}
 if { $electrical == 0 && $setup_slack >= 0.05e-9 && $hold_slack >= 0.02e-9 } {
   file copy -force $::env(RESULTS_DIR)/$eco_input $::env(RESULTS_DIR)/5_route.odb
   puts "eco: round $eco_round finds the block clean, $eco_input is the result"
@@ -149,7 +206,8 @@ foreach line [split [read $channel] "\n"] {
     }
     if { [llength $pin] != 1 } {
       set bterm [$block findBTerm $pin_name]
-      if { $bterm ne "NULL" && [$bterm getIoType] eq "INPUT" && [$bterm getNet] ne "NULL" } {
+      if { $bterm ne "NULL" && [$bterm getIoType] eq "INPUT" && [$bterm getNet] ne "NULL"
+           && ![clock_net [$bterm getNet]] } {
         dict set port_nets [[$bterm getNet] getName] $bterm
       } else {
         puts "eco: $pin_name over its limit, not found"
@@ -158,7 +216,7 @@ foreach line [split [read $channel] "\n"] {
     }
     set iterm [sta::sta_to_db_pin $pin]
     set net [$iterm getNet]
-    if { $net ne "NULL" && [$net getFirstOutput] ne "NULL" } {
+    if { $net ne "NULL" && [$net getFirstOutput] ne "NULL" && ![clock_net $net] } {
       dict set split_nets [$net getName] $net
     }
   }
