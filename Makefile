@@ -16,8 +16,9 @@ test:
 model-test:
 	python3 -m pytest -q model
 
+# SIGNOFF_CORES caps the command's simulations, which otherwise use every CPU that the make may use.
 function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(OUT)/function
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES)) --out $(OUT)/function
 
 four-state:
 	scripts/four_state.sh
@@ -34,7 +35,7 @@ ci-flow:
 	scripts/run_tests.sh ci-gpl early
 
 early: gpl
-	signoff run $(CONFIG) --early $(RESULTS)/3_3_place_gp.odb --out $(OUT)/early
+	signoff run $(CONFIG) --early $(RESULTS)/3_3_place_gp.odb -j $(NUM_CORES) --out $(OUT)/early
 
 # SIGN-OFF
 # The whole sign-off run, then the project's own checks on the same block. Both always run.

@@ -65,12 +65,18 @@ The test command is
     make test
 
 It runs the reference model's checks, the sign-off command's function checks (lock,
-design, bench, mutants and coverage), and the four-state run, and ends with one count line. CI
-(`.ci/run`) installs what it uses, runs `make test`, then `make ci-flow`: synthesis,
-floorplan and global placement with their checks (unconstrained endpoints, constraints
-that match nothing, illegal macros, unconnected supplies, and `scripts/check_floorplan.tcl`
-for utilization, keep-out, pin sides, macro orientation and routing layers), and the early
-sign-off run on the placed database.
+design, bench, mutants and coverage), and the four-state run, and ends with one count line.
+`SIGNOFF_CORES=N` limits the sign-off command's simulations to N CPUs.
+
+CI (`.ci/run`) installs what it uses and then runs two jobs side by side, each with its own
+log in `build/ci/`. The function job (`function.log`) runs `make test` and then `make
+mutant-proofs`. The flow job (`flow.log`) runs `make ci-flow`: synthesis, floorplan and
+global placement with their checks (unconstrained endpoints, constraints that match
+nothing, illegal macros, unconnected supplies, and `scripts/check_floorplan.tcl` for
+utilization, keep-out, pin sides, macro orientation and routing layers), and the early
+sign-off run on the placed database. CI prints each job's exit status and time, and the
+last lines of a failed job's log, and fails when either job fails. The flow keeps its 8
+threads, and the function job gets the rest of the CPUs, but at least three.
 
 `make place`, `make cts`, `make route`, `make eco` and `make final` carry the flow on, each
 stage kept while the hash of its inputs is unchanged. The ECO stage works on the routed
