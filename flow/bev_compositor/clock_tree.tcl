@@ -260,6 +260,28 @@ foreach inst [macro_instances sky130_sram_2kbyte_1rw1r_32x512_8 {.}] {
 }
 set ::macro_rows [lsort -integer -index 0 $::macro_rows]
 
+# SINKS HELD FOR THE CORE TREE
+# The tree builder's long-wire repair takes every clock net that it finds, and on an unbuilt
+# core_clk net it put in 185 buffers. Until clock.tcl builds the core tree, its sinks hang on
+# a net that no pin drives, and the pin drives only the test buffer. The test muxes at the
+# roots of the camera and host trees take core_clk in shift mode only, and stand by their
+# lanes, so the repair puts repeaters on the test buffer's net (7 on run 9's).
+set pin_net [[$block findBTerm core_clk] getNet]
+set held_net [odb::dbNet_create $block core_clk_held]
+set mux_inputs {}
+foreach iterm [net_loads $pin_net] {
+  if { [string match *__mux2_* [[[$iterm getInst] getMaster] getName]] } {
+    lappend mux_inputs $iterm
+  } else {
+    $iterm disconnect
+    $iterm connect $held_net
+  }
+}
+set pin_box [[$block findBTerm core_clk] getBBox]
+set test_buffer [clock_cell test sky130_fd_sc_hd__clkbuf_8 core_clk_test [expr { round(20 * $dbu) }] \
+  [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }] $mux_inputs]
+[lindex $test_buffer 0] connect $pin_net
+
 # CORE CLOCK TREE
 # The core_clk tree is built here from the registers up, and the tree builder builds only the
 # camera and host trees. Every core_clk sink sits below the same chain of cells:
@@ -291,17 +313,16 @@ proc build_core_clock_tree {} {
 
   # SINKS OF THE CORE CLOCK PIN
   set pin_net [[$block findBTerm core_clk] getNet]
+  set held_net [$block findNet core_clk_held]
   set gates {}
   set ungated {}
-  set mux_inputs {}
-  foreach iterm [net_loads $pin_net] {
+  foreach iterm [net_loads $held_net] {
     switch -glob [[[$iterm getInst] getMaster] getName] {
       *__sdlclkp_* { lappend gates [$iterm getInst] }
-      *__mux2_*    { lappend mux_inputs $iterm }
       default      { lappend ungated [sink_of $iterm] }
     }
   }
-  puts "clock_tree: core_clk has [llength $gates] clock gates, [llength $ungated] ungated sinks and [llength $mux_inputs] test muxes"
+  puts "clock_tree: core_clk has [llength $gates] clock gates and [llength $ungated] ungated sinks"
 
   # GATES AND THEIR CLONES
   # A gate whose registers spread wider than one leaf is cloned: each clone takes the same
@@ -381,9 +402,7 @@ proc build_core_clock_tree {} {
   set trunk [concat $taps [list [sink_of [[$block findInst core_clk_pin] findITerm Y]]]]
   puts [format "clock_tree: pin inverter drives %d taps, %.3f pF estimated" [llength $taps] [group_cap $trunk]]
 
-  # The test muxes at the roots of the other trees take core_clk in shift mode only.
-  set test_buffer [clock_cell test sky130_fd_sc_hd__clkbuf_8 core_clk_test $edge_x $pin_y $mux_inputs]
-  [lindex $test_buffer 0] connect $pin_net
+  odb::dbNet_destroy $held_net
   detailed_placement
 
   # BALANCING
@@ -497,9 +516,9 @@ proc build_core_clock_tree {} {
 }
 
 # CLOCK PORT BUFFERS
-# The test muxes at the roots of the camera and host trees sit beside the core_clk pin, up to
-# 1.9 mm from their own clock pins, and run 9's ECO had to put a clkbuf_16 by the cam_pclk0
-# pin for slew. Each such port gets that buffer here, 20 um inside its pin.
+# The placer puts a lane's clock mux up to 625 um from its clock pin (lane 3 on run 9's
+# placement), and run 9's ECO had to put a clkbuf_16 by the cam_pclk0 pin for slew. A clock
+# port whose loads lie more than 300 um away gets that buffer here, 20 um inside its pin.
 foreach port {cam_pclk0 cam_pclk1 cam_pclk2 cam_pclk3 apb_clk} {
   set bterm [$block findBTerm $port]
   set net [$bterm getNet]
