@@ -302,10 +302,14 @@ proc build_core_clock_tree {} {
   set inverter_master sky130_fd_sc_hd__clkinv_16
   set leaf_cap     0.04   ;# pF, about 0.22 ns of slew at ss for sdlclkp_4
   set leaf_span    100    ;# um
+  # Each cap keeps the level's slew at ss under 0.45 ns by the kit's Liberty: clkbuf_16
+  # reaches it at about 0.29 pF and clkinv_16 (falling output) at about 0.41 pF. The flow's
+  # estimate of a net came out up to 13% over this script's estimate on run 10's zone nets
+  # (0.34 pF for a cap of 0.30), hence the margin below those figures.
   set buffer_cap   0.24   ;# distribution
-  set zone_cap     0.30
-  set arm_cap      0.40
-  set spine_cap    0.45
+  set zone_cap     0.25
+  set arm_cap      0.36
+  set spine_cap    0.36
   set tap_cap      0.30
   # The flow's placement estimate of met3. Run 9's extracted clock nets at ss carry 0.14 to
   # 0.20 fF/um, so the caps leave a margin for the routed wire.
