@@ -302,15 +302,17 @@ proc build_core_clock_tree {} {
   set inverter_master sky130_fd_sc_hd__clkinv_16
   set leaf_cap     0.04   ;# pF, about 0.22 ns of slew at ss for sdlclkp_4
   set leaf_span    100    ;# um
-  # Each cap keeps the level's slew at ss under 0.45 ns by the kit's Liberty: clkbuf_16
-  # reaches it at about 0.29 pF and clkinv_16 (falling output) at about 0.41 pF. The flow's
-  # estimate of a net came out up to 13% over this script's estimate on run 10's zone nets
-  # (0.34 pF for a cap of 0.30), hence the margin below those figures.
+  # Caps on each level's estimated net. By the kit's Liberty at ss, clkbuf_16 reaches 0.45 ns
+  # of slew at about 0.29 pF and clkinv_16 (falling output) at about 0.41 pF. Lower caps on the
+  # zones (0.25 pF), arms and spines (0.36 pF) made more cells on every level above, up to 8
+  # taps and 0.73 pF on the trunk, at the tree stage of run 11; so the zones keep 0.30 pF and
+  # their slew is read on the extracted block (specification, Clock tree).
   set buffer_cap   0.24   ;# distribution
-  set zone_cap     0.25
-  set arm_cap      0.36
-  set spine_cap    0.36
+  set zone_cap     0.30
+  set arm_cap      0.40
+  set spine_cap    0.45
   set tap_cap      0.30
+  set pin_cap      0.40   ;# the pin inverter's trunk
   # The flow's placement estimate of met3. Run 9's extracted clock nets at ss carry 0.14 to
   # 0.20 fF/um, so the caps leave a margin for the routed wire.
   set ::wire_cap 0.215e-3 ;# pF/um
@@ -400,6 +402,31 @@ proc build_core_clock_tree {} {
     set tap [$block findInst $name]
     $tap setLocation [lindex [$tap getLocation] 0] $pin_y
   }
+  # The trunk ends where its net reaches the pin cap: a tap east of that end moves west to it,
+  # and its own net carries the rest of the way to its spines.
+  set trunk_end [tcl::mathfunc::max {*}[lmap name $::clock_levels(tap) { lindex [[$block findInst $name] getLocation] 0 }]]
+  while { 1 } {
+    set trunk [list [list {} $edge_x $pin_y 0.0]]
+    foreach name $::clock_levels(tap) {
+      set tap [$block findInst $name]
+      set x [expr { min([lindex [$tap getLocation] 0], $trunk_end) }]
+      lappend trunk [list {} $x $pin_y [pin_cap [$tap findITerm A]]]
+    }
+    if { [group_cap $trunk] <= $pin_cap || $trunk_end <= $edge_x } break
+    set trunk_end [expr { $trunk_end - round(25 * $dbu) }]
+  }
+  foreach name $::clock_levels(tap) {
+    set tap [$block findInst $name]
+    $tap setLocation [expr { min([lindex [$tap getLocation] 0], $trunk_end) }] $pin_y
+  }
+  set largest 0.0
+  foreach name $::clock_levels(tap) {
+    set output [[$block findInst $name] findITerm Y]
+    set net_sinks [concat [list [sink_of $output]] [lmap iterm [net_loads [$output getNet]] { sink_of $iterm }]]
+    set largest [expr { max($largest, [group_cap $net_sinks]) }]
+  }
+  puts [format "clock_tree: trunk ends at x %.0f um, tap nets up to %.3f pF estimated" \
+    [expr { $trunk_end / double($dbu) }] $largest]
   set taps [lmap name $::clock_levels(tap) { sink_of [[$block findInst $name] findITerm A] }]
   set pin_cell [clock_cell pin $inverter_master core_clk_pin $edge_x $pin_y [lmap tap $taps { lindex $tap 0 }]]
   [lindex $pin_cell 0] connect $pin_net
