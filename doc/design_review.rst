@@ -6,10 +6,13 @@ the plan and the limits, each looking for one kind of fault: ordinary operation,
 mode changes, and the budgets. A second reading of the plan and the requirements later
 added four cases (rows 12 to 15). The hand-built core clock tree was reviewed once more
 from the requirements and the specification alone, working the farthest sink, a gate and
-its registers, an SRAM clock pin and a port register through the tree (rows 16 to 27).
-Each row gives the failing case as it was shown, its
-severity, the fix now in the specification, and the test or run that covers it as of
-release 1.0, whose run 9 is the whole run from a clean checkout, signed off. A run
+its registers, an SRAM clock pin and a port register through the tree (rows 16 to 27). The
+tree of release 1.1 was reviewed once more from the requirements and its new Clock tree
+section alone, working the latest sink, a cloned gate with its registers and its enable
+path, an SRAM clock pin, a core_clk port register, the test muxes in shift mode, and hold
+between a near and a far subtree at ff (rows 28 to 40). Each row gives the failing case as
+it was shown, its severity, the fix now in the specification, and the test or run that
+covers it as of release 1.1, whose run 11 is the whole run from a clean checkout. A run
 named ``test=NAME`` is a run of the top-level testbench.
 
 .. list-table::
@@ -166,26 +169,28 @@ named ``test=NAME`` is a run of the top-level testbench.
        of most sinks, so the arm and first-level nets carry 1.2 to 1.6 mm of wire, and the
        chain comes to 3.8 to 4.4 ns at ss against 3.5.
      - high
-     - Open. Run 6 keeps the arms at the gap. The next tree runs the trunk from the pin to
-       the centroid of the east column with one repeater, puts the arms there with one west
-       arm for the lanes and west SRAMs, and caps every stage net at about 0.2 pF.
-     - Own clock report on runs 6 to 9 (``runs/r09_clean_run.rst``), ``signoff/pending``
+     - Partly open. Release 1.1's tree runs an inverter trunk east along S23 to 1,309 um,
+       with three tap inverters on it, and spines and arms of clkinv_16 at the centroids of
+       their loads, every level's net capped (specification, Clock tree). The latest sink
+       without balancing cells reads 3.833 ns at run 11's tree stage, so insertion stays over
+       3.5 ns.
+     - Own clock report on runs 6 to 9 and 11 (``runs/r11_clean_run.rst``), ``signoff/pending``
    * - 17
      - At 8 fF every clock buffer from clkbuf_1 to clkbuf_16 takes 0.26 to 0.29 ns at ss, so
        sizing cannot slow a light subtree. A 16-register gate arrives 0.37 to 0.48 ns before
        a 330-register gate under the same second-level buffer, and an SRAM clock pin alone
        on its leaf 0.65 to 0.74 ns early.
      - high
-     - Open. The next tree offers the clkdlybuf4s cells as sizes at the stand-in and branch
-       positions (one cell in place of a buffer, no chain) and balances top-down, with each
-       first-level target counting its arm's wire.
-     - Own clock report on runs 6 to 9
+     - Done in release 1.1: balancing puts one delay cell (clkbuf_2 or clkdlybuf4s15 to 50)
+       in front of an early cell, top-down (1,206 cells on run 11), and skew reads 0.299 ns
+       at ss at the tree stage.
+     - Own clock report on runs 6 to 9 and 11
    * - 18
      - The count and span limits allow nets over the 0.5 ns slew limit at ss: an arm with
        two first-level buffers 1.6 mm out carries 0.41 to 0.50 pF, a branch with 12 leaves
        over 500 um 0.31 to 0.41 pF, and a full leaf reaches 0.162 ns at tt against 150 ps.
      - medium
-     - Open. Sign-off on run 6 found the arms at up to 0.83 ns at ss, with up to 25
+     - Partly open. Sign-off on run 6 found the arms at up to 0.83 ns at ss, with up to 25
        antenna diodes on one arm's net. Run 7's ECO gave an arm over 0.45 ns a twin
        beside it and made a smaller branch clkbuf_16, which left the arms at 0.60 to 0.87
        ns. Run 8's ECO removes an arm's diodes and puts a clkbuf_16 on its routed wire; at
@@ -196,7 +201,9 @@ named ``test=NAME`` is a run of the top-level testbench.
        so that the ECO need not touch it. Leaves pass 150 ps at tt on runs 6 to 9. Run 9's
        ECO ran until the extracted block was clean and passed sign-off's ``electrical``,
        with the core insertion at 5.857 ns at ss.
-     - Sign-off ``electrical`` and ``clocks`` on runs 6 to 9
+       Release 1.1 caps every level by net capacitance and its ECO leaves clock nets
+       alone (row 28).
+     - Sign-off ``electrical`` and ``clocks`` on runs 6 to 9 and 11
    * - 19
      - One clkbuf_8 cannot drive the five test muxes if they sit at the lane pins and in the
        north-east corner (about 5 mm of wire, 0.8 to 1.1 pF) in shift mode.
@@ -208,9 +215,9 @@ named ``test=NAME`` is a run of the top-level testbench.
      - The 90th-percentile target leaves the slowest tenth of each level late by an amount
        that nothing bounds, while the farthest subtree still sets the insertion.
      - medium
-     - Open. The next tree splits the loads of heavy cells to the capacitance limit of
-       row 18 and then targets the level's maximum.
-     - Own clock report on runs 6 to 9
+     - Done in release 1.1: every level's groups are split to its cap, and balancing targets
+       the latest sink of the whole tree.
+     - Own clock report on runs 6 to 9 and 11
    * - 21
      - Nothing keeps the core_clk port registers within 0.5 ns of their mean. The out_data
        slice at the east edge lies in a far subtree, and a lone port register near its pin
@@ -225,8 +232,10 @@ named ``test=NAME`` is a run of the top-level testbench.
        slew, and a cell's delay grows by about 0.4 ns per ns of input slew, so the sized
        tree can drift by up to about 0.17 ns a resized stage.
      - low
-     - Open. A second pass from the top with propagated slews is planned with row 17.
-     - Own clock report on runs 6 to 9
+     - Partly open. Release 1.1 balances in one pass from the top, with slews propagated
+       from a full estimate after each level, and no sizing. Delay on a zone and on a leaf
+       below it can add up past the target (0.07 ns on run 11's tree stage).
+     - Own clock report on runs 6 to 9 and 11
    * - 23
      - With about 1.3 ns of PCLK insertion at ss and 0.05 to 0.1 ns from pin to D, the data
        minus clock arrival at a capture flop could fall below the -1.1 ns hold bound.
@@ -240,7 +249,7 @@ named ``test=NAME`` is a run of the top-level testbench.
      - low
      - The stand-in starts as clkbuf_4 and is sized like every other buffer; the
        specification now says so.
-     - Own clock report on runs 6 to 9
+     - Own clock report on runs 6 to 9 and 11
    * - 25
      - A gate is clocked a branch and a leaf ahead of its registers, about 1 ns at ss, so
        its enable path has about 10.8 ns, not the 11.8 ns of the budget.
@@ -260,6 +269,116 @@ named ``test=NAME`` is a run of the top-level testbench.
        150 ps at tt and 0.5 ns port-register rules were unclear or missing.
      - low
      - Corrected in the specification's clock table, Clock tree section and Budgets table.
+     - Reading of the specification
+   * - 28
+     - The level caps let nets reach the slew limit at ss by the kit's Liberty: clkinv_16
+       reaches 0.45 ns falling at about 0.41 pF and clkbuf_16 rising at about 0.29 pF, but
+       the spine cap was 0.45 pF and the zone cap 0.30 pF, and the pin inverter's trunk had
+       no cap (0.41 to 0.43 pF and 0.455 ns at the tap inputs on run 10's estimates). Run 10's
+       zone nets came out at 0.33 to 0.34 pF on the flow's estimate, over their cap, with
+       0.522 ns at a distribution input.
+     - high
+     - Partly open. The trunk now ends where its net reaches 0.40 pF (0.400 pF and 0.414 ns
+       on run 11's tree stage), and a tap east of that end moves west to it. Lower caps on the
+       zones (0.25 pF), arms and spines (0.36 pF) made more cells on every level above, up to
+       8 taps and 0.73 pF on the trunk, and twins for the heaviest zone nets took the arm nets
+       to 0.53 pF (run 11 record, tree attempts), so the zone cap stays 0.30 pF and the zone
+       nets read 0.344 pF and 0.522 ns at the tree stage. Extracted, they reach 0.62 ns, and
+       run 11's sign-off fails ``electrical`` with 57 pins of zone nets and their antenna
+       diodes over 0.5 ns at ss, among 98. Open: the next tree sets each cap against the ratio of extracted to estimated
+       capacitance that run 11 measured for its kind of net.
+     - Tree stage and sign-off ``electrical`` on run 11
+   * - 29
+     - The wire's resistance was not counted, and nothing said on which layers the tree
+       runs.
+     - medium
+     - Clock nets are routed on met3 and met4 (the flow's lowest clock layer is met3). No
+       wider rule is used. The budget table reads each stage on the extracted block,
+       resistance included. On run 11's extracted block the trunk, a straight route along S23, came out at 0.73 of its
+       estimate, a tap net that runs north across SRAM rows at 1.56 times, and the zone nets
+       at 1.14 times the flow's estimate (specification, Clock tree, Budget).
+     - Extracted clock path of run 11
+   * - 30
+     - The chain still comes to about 4.2 ns at ss, and an all-inverter chain (clkinv_16 at
+       the zone level, clkinv_8 at the distribution level) would come to about 3.45 ns by
+       the reviewer's estimate. A heavier leaf is barred by the 150 ps clock slew at tt.
+     - medium
+     - Tried at the tree stage (run 11 record, attempt D): 3.555 ns and 0.312 ns of skew at
+       ss, but each clkinv_16 input is 38 fF against 7.5 fF for clkbuf_16, so the upper
+       levels grew to 19 arms, 10 spines and 6 taps, and the trunk reached 0.646 pF and
+       0.535 ns of slew. With the trunk's end rule the taps' nets reached 0.56 pF instead.
+       Not taken; the buffered zone and distribution levels stay, and the insertion stays
+       open in ``signoff/pending``.
+     - Tree stage of run 11's attempts (``runs/r11_clean_run.rst``)
+   * - 31
+     - Geometry figures of the section (sink spread, pin height, wire to the farthest sink)
+       did not agree with each other.
+     - low
+     - Corrected: the farthest sinks are about 2.3 mm east and 1.5 mm north of the pin, so
+       at least about 3.8 mm of routed wire.
+     - Reading of the specification
+   * - 32
+     - The Liberty figures were given without their edge and input slew.
+     - low
+     - The Budget gives them at 0.4 ns of input slew with the edge that binds.
+     - Reading of the specification
+   * - 33
+     - A cloned gate's enable (GATE) and test enable (SCE) now fan out to every clone, up to
+       2,169 gate pins in all, and the gate is clocked one leaf ahead of its registers.
+     - low
+     - The enable nets are signal nets, repaired for slew and timed by the flow and
+       sign-off. A gate stands at its cluster and drives it directly, so it is clocked about
+       one leaf (about 0.5 ns at ss) ahead of its registers, and the core cycle row of the
+       Budgets table says so.
+     - Sign-off ``slack`` on run 11
+   * - 34
+     - The SRAM clock pins hang on clkbuf_8 leaves like registers, but the half-cycle read
+       and the SRAM's duty cycle rest on a typical view only.
+     - medium
+     - No change in the tree. The SRAM figures are estimates with a 10% derate (Hazards),
+       and sign-off times the read paths at ss and ff.
+     - Sign-off ``slack`` on run 11
+   * - 35
+     - Nothing in the new tree keeps the core_clk port registers within 0.5 ns of their
+       mean.
+     - medium
+     - No grouping. Sign-off's port items of ``clocks`` judge them, and pass on run 11.
+     - Sign-off ``clocks`` on run 11
+   * - 36
+     - The section put the five test muxes beside the core_clk pin, but the placer puts them
+       by their lanes and the host logic, and the port buffer that a far clock mux gets adds
+       about 0.37 ns to lane 3's insertion.
+     - medium
+     - Corrected in the specification (Camera and host trees). In shift mode core_clk
+       reaches the muxes through the repeaters that the tree builder puts on the test
+       buffer's net, and sign-off times shift mode.
+     - Sign-off ``slack`` in ``shift`` on run 11
+   * - 37
+     - The lockup rule did not say which clock tree counts when a chain passes between a
+       gated and an ungated branch of core_clk.
+     - low
+     - A lockup latch stands wherever a chain passes from one functional clock tree to
+       another, counted by the tree's root clock; branches of core_clk are one tree.
+     - Scan flush of the final netlist (own check ``scan_shift``) on run 11
+   * - 38
+     - Balancing is done at ss, so a near and a far subtree can differ at ff, where hold is
+       checked.
+     - medium
+     - Skew at ff is read at the tree stage and on the extracted block, and hold at ff in
+       both modes is repaired by the flow and the ECO and timed by sign-off. Run 11's extracted block, before the ECO, reads
+       0.307 ns of core_clk skew at ff and +0.077 ns of hold at ff; after the ECO +0.113 ns on
+       its own extraction. Sign-off's worst hold at ff is +0.113 ns in both modes, between a
+       near and a far subtree of unit 0's sampler whose clocks arrive at 1.195 and 1.468 ns.
+     - Own clock report and sign-off ``slack`` (hold) on run 11
+   * - 39
+     - The balancing pass was not described: one pass or several, and what a level leaves.
+     - low
+     - The specification now describes the one top-down pass (Clock tree, Balancing).
+     - Reading of the specification
+   * - 40
+     - Smaller defects of wording and numbering in the section.
+     - low
+     - Corrected.
      - Reading of the specification
 
 Checked and found to hold, by reasoning in the design review: the half-cycle SRAM read

@@ -6,7 +6,7 @@ block is one flat hard macro on sky130hd with nine SRAMs inside. The interface n
 (Interface of bev_compositor) gives its behaviour, and the specification gives its
 floorplan and clocking.
 
-Figures below come from run 9, the whole run from a clean checkout on the frozen RTL at
+Figures below come from run 11, the whole run from a clean checkout on the frozen RTL at
 the outline of 2,375 x 3,800 um, and from ``make handoff`` on its routed database in the
 same checkout, unless they name another run. What is signed off and what is not says
 which checks the block passes.
@@ -101,7 +101,7 @@ least half of that uncertainty for the clock. It lies well above the error that 
 format itself brings, which is the interpolation of the output tables between seven
 loads.
 
-Results on run 9's views, the same as on runs 7 and 8 (the bad inputs were run on run 4's views):
+Results on run 11's views (the bad inputs were run on run 4's views):
 
 .. list-table::
    :header-rows: 1
@@ -110,7 +110,7 @@ Results on run 9's views, the same as on runs 7 and 8 (the bad inputs were run o
      - Good views
      - Bad input
    * - abstract
-     - PASS, 218 signal pins, 249 supply pin shapes
+     - PASS, 218 signal pins (the supply pin shapes were counted on run 9: 249)
      - FAIL on ``out_valid`` moved 60 um north, and on a whole met5 strap as a VDD pin
    * - pin order
      - PASS, 218 pins
@@ -153,7 +153,7 @@ The block synchronizes every crossing itself.
 
 The timing views give each clock's latency from its pin to the block's registers as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. These are the values in the
-``func`` views of run 9 (rising edge, without the derates, see SRAM view and derates):
+``func`` views of run 11 (rising edge, without the derates, see SRAM view and derates):
 
 .. list-table::
    :header-rows: 1
@@ -162,31 +162,32 @@ The timing views give each clock's latency from its pin to the block's registers
      - ss_100C_1v60 (ns)
      - ff_n40C_1v95 (ns)
    * - ``core_clk``
-     - 2.396 to 5.481
-     - 0.899 to 2.044
+     - 2.747 to 3.602
+     - 1.065 to 1.357
    * - ``cam_pclk0``
-     - 1.887 to 1.989
-     - 0.713 to 0.755
+     - 1.315 to 1.700
+     - 0.494 to 0.633
    * - ``cam_pclk1``
-     - 1.469 to 1.585
-     - 0.543 to 0.591
+     - 1.450 to 1.570
+     - 0.536 to 0.586
    * - ``cam_pclk2``
-     - 1.420 to 1.521
-     - 0.527 to 0.563
+     - 1.245 to 1.485
+     - 0.457 to 0.554
    * - ``cam_pclk3``
-     - 1.459 to 1.651
-     - 0.547 to 0.615
+     - 1.735 to 2.128
+     - 0.641 to 0.790
    * - ``apb_clk``
-     - 1.000 to 1.022
-     - 0.373 to 0.383
+     - 1.003 to 1.026
+     - 0.374 to 0.385
 
-Run 7's views gave ``core_clk`` 2.521 to 4.316 ns at ss and 0.947 to 1.604 ns at ff: the
-ECO of runs 8 and 9 puts clkbuf_16 repeaters on long core-tree nets for slew, which made
-the latest sinks later, and a repeater by the ``cam_pclk0`` pin added about 0.37 ns to that
-lane. Run 8's views gave ``core_clk`` 2.401 to 5.371 ns at ss.
+Run 9's views gave ``core_clk`` 2.396 to 5.481 ns at ss and 0.899 to 2.044 ns at ff, with
+the ECO's clock repeaters on the core tree; release 1.1's ECO leaves the tree alone. The
+views' latest core_clk figure at ss (3.602 ns) lies under the project's clock report
+(4.051 ns), because the report keeps the mode SDC's 5% derate and the SDC's driving cell
+at the pin, and the views carry neither.
 
-In ``shift`` the views give ``core_clk`` the same 2.396 to 5.481 ns at ss and 0.899 to
-2.044 ns at ff.
+In ``shift`` the views give ``core_clk`` 2.267 to 3.612 ns at ss and 0.857 to 1.370 ns at
+ff.
 
 What the chip's tree must allow for:
 
@@ -194,7 +195,7 @@ What the chip's tree must allow for:
   arrival of ``core_clk`` at the block's registers, not from its pin. The chip must
   therefore bring ``core_clk`` to the block pin earlier than to the frame-store writer's
   registers by the block's insertion delay, or balance the two with the views' latency. Run
-  9's core tree is over the specification's 3.5 ns insertion target at ss, and the views'
+  11's core tree is over the specification's 3.5 ns insertion target at ss, and the views'
   figures are the ones to balance to.
 - ``cam_pclkN``: the camera budgets count from the PCLK pin, so the lane tree is part of
   the capture window and nothing needs balancing inside the chip. Data and PCLK must keep
@@ -269,7 +270,7 @@ The camera inputs are captured on the lane's own PCLK by flops placed next to th
 Data and syncs must be valid at the block pins from 2.2 ns before to 1.2 ns after the
 rising PCLK edge, which leaves the board and the pad ring the rest of the period. The lane
 report gives the window that the block itself uses, per lane, at ss and ff. The report of
-run 9's hand-off gives a spread of at most 0.268 ns at ss (lane 0) and 0.021 ns at ff,
+run 11's hand-off gives a spread of at most 0.267 ns at ss (lane 0) and 0.021 ns at ff,
 against 0.8 ns.
 
 Resets
@@ -364,27 +365,34 @@ The OpenSTA in this OpenROAD (26Q2) leaves ``set_timing_derate`` out of
 ``write_timing_model``, so the timing views carry neither the 5% nor the SRAM's 10%. The
 view check shows it: the views agree with the routed block timed without derates to 1.5
 ps, while the block's own slack with the derates is lower at the five checked ports by up
-to 0.396 ns at ss (``out_ready`` setup) and 0.138 ns at ff in run 9 (the same in run 8,
-0.399 and 0.140 ns in run 7). Until the
+to 0.465 ns at ss (``out_ready`` setup) and 0.162 ns at ff in run 11 (0.396 and 0.138 ns in
+run 9). Until the
 views carry the derates, the chip must time the block's ports flat, from the netlist and
 SPEF with the block's derates, or take the check's figures as margin.
 
 What is signed off and what is not
 ----------------------------------
 
-The block is signed off. Run 9's whole sign-off run, from a clean checkout, ended in
-SIGNOFF PASS: setup is met at every corner in both modes (+0.449 ns at ss), hold at ff by
-+0.052 ns, no pin exceeds its slew, capacitance or fanout limit, and structure,
-equivalence, crossings, antennas, DRC, LVS, power, IR drop and the clock checks of
-sign-off (clock slew at tt and port registers within 0.5 ns of their mean) pass. The
-project's own clock report still finds 5.857 ns of core_clk insertion and 3.239 ns of skew
-at ss against the specification's 3.5 and 0.7 ns (``signoff/pending`` gives the miss and
-its cause); the views carry the real latencies, which the chip's tree must allow for
-(Clocks). Not signed off by any check: metal density (no fill is drawn, and sign-off's DRC
-does not check density), the SRAM's own timing and power, which exist only as the typical
-view (SRAM view and derates), current density in the grid, and the derates in the timing
-views. The views above are written from run 9's database and pass their own checks. The
-hand-off's own extraction sets the kit's typical cut resistances, as sign-off's does.
+The block is signed off only when the whole run gives SIGNOFF PASS and every own check of
+the project passes. It is not signed off: run 11's whole sign-off run, from a clean
+checkout, gave SIGNOFF FAIL. Its ``electrical`` check finds 98 pins over the SDC's 0.5 ns
+slew limit at ss in both modes: 57 on core tree zone nets and their antenna diodes (up to
+0.622 ns), 2 on a core tree arm net (0.502 ns), 15 on the ``cam_pclk0`` port net (0.555 ns;
+lane 0 has no port buffer), 8 on the net of a twin that the tree stage put on lane 3's tree
+(0.555 ns), 12 behind a repeater on the shift-mode core_clk net to the test muxes (0.501
+ns), and 4 on two signal nets (0.525 and 0.521 ns) that the ECO's own extraction read under
+0.45 ns, and its ``slack`` check the alpha SRAM's half-cycle read into
+``u_alpha_store.reg_rdata[14]`` 0.018 ns short of setup in ``func`` at ss. The other 26
+checks that ran pass (hold at ff by +0.113 ns, DRC, LVS, antennas, IR drop, clocks,
+structure, equivalence, crossings), and the project's own clock report finds 4.051 and 0.898
+ns of core_clk insertion and skew at ss against the specification's 3.5 and 0.7 ns
+(``signoff/pending``). Release 1.0 (run 9) passed the sign-off command but failed the same
+clock report, with 5.857 and 3.239 ns. Not signed off by any check: metal density (no fill
+is drawn, and sign-off's DRC does not check density), the SRAM's own timing and power, which
+exist only as the typical view (SRAM view and derates), current density in the grid, and the
+derates in the timing views. The views above are written from run 11's database and pass
+their own checks. The hand-off's own extraction sets the kit's typical cut resistances, as
+sign-off's does.
 
 Bring-up sequence
 -----------------

@@ -315,103 +315,256 @@ Clock tree
 ----------
 
 The core_clk pin is on the west edge at the height of S23 (y about 1,705), clear of the lane
-groups.
-Its 12,504 sinks (run 5 placement) are 1,841 ungated registers, 10,645 registers behind 237
-clock gates, and the 18 SRAM clock pins. Most of them are in the east column (x 1,500 to
+groups. Its sinks are 1,841 ungated registers, 10,645 registers behind 237 clock gates, and
+the 18 SRAM clock pins (run 5 placement). Most of them are in the east column (x 1,500 to
 2,250, y 1,000 to 2,750), and the rest lie along S01, S23, W12, W3 and the alpha slot logic.
-The farthest sinks are about 2.3 mm east and 1.5 mm north of the pin.
+The farthest sinks are about 2.3 mm east and 1.5 mm north of the pin, so a path to them
+carries at least about 3.8 mm of routed wire.
 
-The tree that the flow builds falls short. It puts the gates and the SRAM clock pins in one
-tree and the ungated registers in another, delays the second to match the first, and each
-gate drives a subtree of its own over a long wire. The routed block of run 4 had 7.7 ns of
-insertion and 2.4 ns of skew at ss. We therefore build the core_clk tree by hand in
+Budget
+~~~~~~
+
+At ss, by the kit's Liberty with 0.4 ns of input slew and a lumped load, clkinv_16 takes
+0.13 ns unloaded and about 0.8 ns more per pF, and reaches 0.45 ns of output slew (falling)
+at about 0.41 pF. clkbuf_16 takes 0.33 to 0.39 ns unloaded and about 1.0 ns more per pF,
+and reaches 0.45 ns (rising) at about 0.29 pF. A stage that carries 1 mm of met3 or met4
+(about 0.2 pF) and its next input therefore costs about 0.36 ns as clkinv_16 and about
+0.57 ns as clkbuf_16. The 3.8 mm of wire to the farthest sinks take four such stages, so
+the wire alone takes about 1.5 ns on inverters and about 2.3 ns on buffers, and the pin
+cell, the balancing and the gate at the leaf share what is left of 3.5 ns. Hence the
+levels that carry long wire are inverters, the levels that fan out near the sinks are
+buffers with a small input, and the gate itself is the leaf.
+
+The table gives each level of the path to the latest sink at the tree stage of run 11
+(placement estimates, ss) and on the extracted routed block of run 11 (ss). A stage's time
+runs from its input to the next level's input, its wire included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cell
+     - Net (pF)
+     - Tree stage (ns)
+     - Extracted (ns)
+   * - port to pin inverter input
+     - the SDC's buf_4 driving cell
+     - 0.051
+     - 0.182
+     - 0.171
+   * - pin inverter, trunk
+     - clkinv_16
+     - 0.386
+     - 0.415
+     - 0.315 (0.281 pF)
+   * - tap
+     - clkinv_16
+     - 0.224
+     - 0.445
+     - 0.448 (0.350 pF)
+   * - spine
+     - clkinv_16
+     - 0.290
+     - 0.407
+     - 0.531 (0.268 pF)
+   * - arm
+     - clkinv_16
+     - 0.350
+     - 0.442
+     - 0.437 (0.359 pF)
+   * - zone
+     - clkbuf_16
+     - 0.344
+     - 0.737
+     - 0.789 (0.392 pF)
+   * - distribution
+     - clkbuf_16
+     - 0.230
+     - 0.686
+     - 0.728 (0.219 pF)
+   * - leaf: a clone of the gate
+     - sdlclkp_4
+     - 0.029
+     - 0.518
+     - 0.546 (0.031 pF)
+   * - total
+     - 
+     - 
+     - 3.833
+     - 3.965
+
+The sink is ``u_unit2.u_homography.point_ok``, the latest sink whose path has no balancing
+cell; the extracted column reads the same sink. The zone and distribution stages take the
+most, 0.74 and 0.69 ns: clkbuf_16 is slower than clkinv_16 at the same load, and the zone
+net came out at 0.344 pF on the flow's estimate against 0.299 pF on the script's. At the
+tree stage the latest sink of all is a coefficient register of unit 0 at 3.928 ns, whose path
+carries two balancing cells (0.64 ns). One pass from the top puts delay on a zone for the
+zone's latest sink, then on a leaf below it for an earlier sink, and the two add up past the
+target by 0.07 ns.
+
+On run 11's routed block, extracted by OpenRCX at ss before the ECO, that sink reads 3.965
+ns against 3.833 ns at the tree stage, and the whole tree 4.058 ns of insertion and 0.905 ns
+of skew against 3.928 and 0.299 ns (``scripts/clock_report.tcl``; at ff 1.532 and 0.307 ns).
+The nets do not keep their estimates. The trunk, a straight route along S23, extracts at
+0.73 of its estimate (0.281 against 0.386 pF). A tap net that runs north or south across
+SRAM rows extracts at up to 1.56 times (0.350 against 0.224 pF), and the zone nets at 1.14
+times the flow's estimate (0.392 against 0.344 pF), where clkbuf_16 reaches 0.62 ns of slew:
+on that extraction 54 input pins of the core tree are over the 0.5 ns limit at ss, all on
+zone nets and the antenna diodes on them, and the worst arm net reaches 0.503 ns at a diode.
+Sign-off finds 59 such pins on the final block (57 on zone nets, 2 on an arm net). Balancing
+on placement estimates therefore does not hold on the routed block, and a tree whose nets
+meet the limit after routing needs caps set against these ratios, not against the estimate.
+
+Structure
+~~~~~~~~~
+
+The tree that the flow builds falls short: the routed block of run 4 had 7.7 ns of
+insertion and 2.4 ns of skew at ss. We therefore build the core_clk tree in
 ``clock_tree.tcl``, from the registers up, and the tree builder builds only the camera and
-host trees. Every core_clk sink sits below the same chain of cells:
+host trees. Every core_clk sink sits below the same chain of seven cells, four of them
+inverters, so that each sink sees the pin's own edge:
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Cell
-     - Placed
-     - Drives
-   * - pin buffer
-     - clkbuf_16
-     - at the west edge, 20 um from the pin
-     - the arms, over 0.8 mm along S23
+     - Groups
+     - Net cap (estimate)
+     - Run 11
+   * - pin
+     - clkinv_16, 20 um inside the pin
+     - drives the taps over a trunk east along S23
+     - 0.40 pF: the trunk ends where its net reaches it, and a tap east of that end moves
+       west to it
+     - 3 taps, trunk to 1,309 um, 0.400 pF
+   * - tap
+     - clkinv_16, on the trunk at its spines' x
+     - k-means of the spines
+     - 0.30 pF
+     - 3 cells, up to 0.377 pF once on the trunk
+   * - spine
+     - clkinv_16
+     - k-means of the arms
+     - 0.45 pF
+     - 4 cells, up to 0.300 pF
    * - arm
+     - clkinv_16
+     - k-means of the zones
+     - 0.40 pF
+     - 7 cells, up to 0.383 pF
+   * - zone
      - clkbuf_16
-     - at the A/B gap on S23
-     - at most two first-level buffers within 1.6 mm
-   * - first level
-     - sized
-     - centroid of its loads
-     - at most six second-level buffers within 800 um
-   * - second level
-     - sized
-     - centroid of its loads
-     - at most eight gates or stand-ins within 300 um
-   * - gate or stand-in
-     - sdlclkp, or a clock buffer for ungated registers (clkbuf_4 before sizing)
-     - centroid of its leaves
-     - its branch buffers only
-   * - branch
-     - sized
-     - beside the gate
-     - at most 12 leaves within 500 um
+     - bisection of the distribution buffers
+     - 0.30 pF
+     - 31 cells, up to 0.299 pF
+   * - distribution
+     - clkbuf_16
+     - bisection of the leaves
+     - 0.24 pF
+     - 174 cells, up to 0.229 pF
    * - leaf
-     - clkbuf_4 to clkbuf_16
-     - centroid of its sinks
-     - at most 20 registers or SRAM clock pins within 120 um
+     - the clock gate (sdlclkp) or a clone of it; clkbuf_8 for ungated registers and SRAM
+       clock pins
+     - bisection of the registers, split by channel below 500 um
+     - 0.04 pF and 100 um each way
+     - 2,708 leaves
 
-Groups are formed by bisection at the median of the longer side until they meet the count
-and the span, where the span is the size of the group's bounding box each way. Groups of
-500 um or less are first split by channel (the band between two SRAM rows, the inside of a
-row, or the east column), since a short net across an SRAM row finds no free track at the
-macro's edge (run 6). A gate drives only branch buffers beside it, because sdlclkp_4 reaches the
-0.5 ns slew limit at about 0.09 pF at ss and cannot drive a long wire. An ungated group gets
-a clkbuf_4 in place of the gate, so that it is neither early nor delayed by a balancing
-chain. The SRAM clock pins hang on leaves like registers, so no macro tree of their own
-pulls them early. The five test muxes at the roots of the camera and host trees take
-core_clk from a clkbuf_8 of their own beside the pin buffer.
+Each cell stands at the centroid of its group. Groups are made until the group's estimated
+net (its pins and the larger of the half perimeter and the usual Steiner estimate, at
+0.215 fF/um, the flow's placement figure for met3) fits the level's cap. The caps on the inverter levels keep their slew under 0.45 ns at ss by
+Liberty. The zone cap does not: the flow's own estimate of a zone net comes out up to 15%
+over the script's (0.344 pF against 0.299 pF on run 11), where clkbuf_16 reaches 0.52 ns.
+Lower caps on the zones (0.25 pF), or on the arms and spines (0.36 pF), made more cells on
+every level above them, up to eight taps and 0.73 pF on the trunk, and twins of the
+heaviest zone nets took the arm nets to 0.53 pF (run 11, tree attempts); so the zone cap
+stays 0.30 pF and the zone nets' slew is judged on the extracted block.
+Run 9's extracted clock nets carry 0.14 to 0.20 fF/um at ss (median 0.19), so the routed
+nets come out lighter than the estimate. Bisection cuts at the median of the longer side.
+Groups of 500 um or less are first split by channel (the band between two SRAM rows, the
+inside of a row, or the east column), since a short net across an SRAM row finds no free
+track at the macro's edge (run 6). K-means serves the upper levels, where a bisection by
+count pairs cells that lie far apart; it takes the smallest number of groups whose nets all
+fit, seeded with the farthest points.
 
-Balancing is done by sizing, level by level from the leaves up. Each cell is set to the
-size from clkbuf_1 to clkbuf_16 (sdlclkp_1 to sdlclkp_4 for a gate) whose mean arrival below
-it, counted from its input, comes closest to the level's target. The target is the 90th
-percentile of what each cell of the level reaches at its fastest size, so that a few
-heavily loaded cells do not slow the whole tree. A leaf keeps a size whose output slew
-suits a register clock pin (0.22 ns at ss).
+A clock gate whose registers spread over more than one leaf is cloned: each clone is an
+sdlclkp of the same size with the same enable, test enable and clock, stands at its own
+cluster of at most 0.04 pF and drives it directly, so no branch or leaf buffer follows a
+gate. The first cluster keeps the gate. On run 11 the 237 gates have 2,030 clones, and
+the ungated registers and SRAM clock pins 441 clkbuf_8 leaves. The SRAM clock
+pins hang on leaves like registers, so no macro tree of their own pulls them early. Clock
+nets are routed on met3 and met4 (the flow's lowest clock layer is met3), whose sheet
+resistance is under half of met1's and met2's.
 
-At ss a clkbuf_16 stage takes about 0.2 ns unloaded and 1.1 ns more per pF. The arms and
-the first level reach the far ends of the east column and S01 with 1.2 to 1.6 mm of wire
-(0.25 to 0.35 pF) and take 0.75 to 0.85 ns each. The chain of seven cells then comes to
-about 4.3 ns on placement estimates (run 6 tree stage, against 8.3 ns for the stock tree
-of run 5 on the same estimates), and the 3.5 ns target would need 0.49 ns a stage. On
-extracted wires the tree is later than its estimate: run 6 reads 4.940 ns of insertion and
-2.255 ns of skew at ss, and run 7, after the ECO's slew fixes on the arms and branches,
-4.634 and 1.885 ns (1.721 and 0.690 ns at ff). Run 8's ECO put clkbuf_16 repeaters on arms
-and first-level nets that were still over 0.45 ns of slew, up to three more stages on the
-path to the latest sampler subtree, and read 5.742 and 3.118 ns at ss (2.129 and 1.144 ns
-at ff). Run 9's ECO, which runs rounds until the extracted block is clean, took the tree
-to 5.857 and 3.239 ns at ss (2.183 and 1.203 ns at ff) and passed sign-off: each such
-repeater trades the slew limit against insertion and skew, and the tree has to meet both
-by itself before the ECO (design review, row 18).
+The sinks of core_clk hang on an undriven net until ``clock.tcl`` builds the tree after the
+tree builder, because the tree builder's long-wire repair takes every clock net it finds
+and put 185 buffers on the unbuilt core_clk net, and the flow's inverter repair after the
+tree builder would take the trunk's inverters apart. The pin meanwhile drives only the
+clkbuf_8 that feeds the five test muxes, which take core_clk in shift mode only.
 
-The five test muxes sit beside the core_clk pin, so their feed is short (0.046 pF and
-0.14 ns of slew at ss in shift mode, run 6 tree stage). Each cam_pclk tree is built by the
-tree builder from the lane's clock mux and stays local to its lane, so its insertion stays
-under 3.0 ns. Its leaves take at most 20 sinks, as in the core tree, because leaves of 31
-sinks reached 0.17 ns of clock slew at tt on lane 1 (run 6). The tree builder hangs a
-register that stands apart from the rest of its clock straight on an upper net of the
-tree, as it did with the vsync capture flops of lanes 0 and 3 (0.67 and 0.36 ns of clock
-slew at tt in run 6, and the earliest arrivals of those lanes), so after the tree is built
-each such register gets a clkbuf_4 leaf of its own beside it. Scan stitching puts a lockup latch (dlxtn, transparent while the launching
-clock is low) between the two flops that it joins, clocked by the launching flop's clock. The latches are moved beside the flop that drives them
-before the trees are built, because a latch far from the other sinks of its clock got a
-short branch of its own, and lanes 0 and 2 missed their 0.5 ns skew by up to 0.32 ns in
-run 4. Shift paths from one flop's output to the next flop's scan input are short, so they
-take most of the hold buffers (1,794 of the 3,075 at the tree stage of run 6, and 995 on
-functional data inputs).
+Balancing
+~~~~~~~~~
+
+Balancing goes top-down in one pass, with propagated slews from a full estimate of the
+built tree. A cell below the pin inverter whose latest sink is more than 0.05 ns early
+against the latest sink of the whole tree gets one delay cell in front of its input
+(clkbuf_2 or clkdlybuf4s15, 18, 25 or 50, size 2), the size that brings its latest sink
+closest without passing the tree's latest; a delay cell drives one input only, so its own
+slew stays small. The latest branch gets none. All cells of a level are tried at once for
+each size, because a new cell or a swap drops the estimated wire of the nets that it
+touches until the next full estimate, and what a level leaves is taken by the level below.
+Balancing runs at ss only; skew at ff is read, not balanced.
+
+On run 11 balancing put in 1,206 delay cells: 1 in front of an arm, 20 of zones, 98 of
+distribution buffers and 1,087 of leaves. The tree stage reads 3.928 ns of insertion and
+0.299 ns of skew at ss, and 1.625 and 0.160 ns at ff (``scripts/clock_report.tcl`` on
+placement estimates).
+
+Balancing treats an SRAM clock pin like a register. The alpha SRAM's leaf took two delay
+cells (0.92 ns at ss), which move its falling launch edge late on the half-cycle read
+path, and run 11's sign-off finds that read 0.018 ns short of setup at ss (``func``,
+``u_alpha_store.reg_rdata[14]``). Enable paths into cloned gates miss setup by up to 0.34 ns
+with the flow's SDC (scan enable free), since a gate is clocked one leaf stage ahead of its
+registers and its enable reaches up to 14 clones; sign-off's mode SDCs do not show them.
+
+Camera and host trees
+~~~~~~~~~~~~~~~~~~~~~
+
+Each cam_pclk tree is built by the tree builder from the lane's clock mux and stays local
+to its lane, so its insertion stays under 3.0 ns. Its leaves take at most 20 sinks, because
+leaves of 31 sinks reached 0.17 ns of clock slew at tt on lane 1 (run 6). The tree builder
+hangs a register that stands apart from the rest of its clock straight on an upper net of
+the tree (the vsync capture flops of lanes 0 and 3 in run 6), so after the tree is built
+each such register gets a clkbuf_4 leaf of its own beside it, and a camera or host tree net
+whose estimated slew is over 0.38 ns at ss gets its driver made clkbuf_16, or a twin beside
+it. The placer puts each lane's clock mux by its lane (lane 3's about 625 um from its pin),
+so a clock port whose loads lie more than 300 um away gets a clkbuf_16 20 um inside its
+pin; on lane 3 it adds about 0.37 ns to the insertion.
+
+The test muxes at the roots of the camera and host trees stand by their lanes and the host
+logic, not beside the core_clk pin. In shift mode core_clk reaches them from the pin's
+clkbuf_8 through the repeaters that the tree builder's long-wire repair puts on that net.
+
+Scan stitching puts a lockup latch (dlxtn, transparent while the launching clock is low)
+between the two flops that it joins wherever a chain passes from one functional clock tree
+to another, clocked by the launching flop's clock. The latches are moved beside the flop
+that drives them before the trees are built, because a latch far from the other sinks of
+its clock got a short branch of its own, and lanes 0 and 2 missed their 0.5 ns skew by up
+to 0.32 ns in run 4.
+
+Hold
+~~~~
+
+Hold buffers by class (``scripts/hold_buffers.tcl``), run 11 against run 9: 1,151 at the
+tree stage (scan data 482, functional data 374, inside paths 207, mixed 88) against 3,286
+(1,422, 1,124, 185 and 555), and 1,507 after global routing against 3,998. The routed block after the ECO has 1,509 (714, 440, 246 and 109) against run 9's 5,154 (2,382, 1,459, 550 and 763). The
+extracted block before the ECO read +0.077 ns of hold at ff against +0.080 ns in run 9, with
+the same 0.15 ns margin at the tree stage and at global routing; a lower margin would leave
+more misses for the ECO to repair on the routed block, so it stays at 0.15 ns.
+
+The ECO stage leaves the clock trees alone: it never resizes, twins, splits or buffers a
+clock net, and a clock pin over its slew limit is reported and left to the tree stage, where
+the fix goes and the run is redone from there.
 
 Budgets
 -------
@@ -424,8 +577,8 @@ Budgets
      - How it closes
    * - core cycle at ss
      - 12.82 ns less 0.385 uncertainty and 5% derate, about 11.8 ns of logic; a clock
-       gate's enable path has about 1 ns less, because the gate is clocked a branch and a
-       leaf ahead of its registers
+       gate's enable path has about 0.5 ns less, because the gate is the leaf and is
+       clocked one leaf stage ahead of its registers
      - scan flops cost about 0.18 ns a path
    * - SRAM read to first register
      - 6.41 ns half cycle less 0.58 clock-to-dout (0.53 typical, 10% derate), 0.385 and

@@ -101,3 +101,24 @@ from a report, a review or a failing test.
      - 0
      - 0 routing, DRC and LVS clean without metal fill
      - 1.065 mm2 of cells (sign-off), 44.6%
+   * - 10, the first tree of release 1.1 (attempt C)
+     - 49596bb (RTL), 800a70f (flow), run 9's placement
+     - tree stage (3.937 ns of insertion and 0.305 ns of skew at ss on estimates), then
+       global routing; stopped when the machine was shut down, and its build folder was lost
+     -
+     -
+     -
+     - not reached
+     - not run
+     -
+   * - 11, release 1.1, whole run from a clean checkout
+     - 49596bb (RTL), 1257903 (flow from the tree stage on; attempt G2's tree)
+     - flow, six-round ECO (no round found setup of 0.05 ns on the flow's SDC), GDS, whole
+       sign-off run and hand-off views, SIGNOFF FAIL (electrical: 98 core clock pins over
+       0.5 ns at ss; slack: -0.018 ns on the alpha SRAM read)
+     - -0.018
+     - -0.018
+     - +0.113 (ff)
+     - 0
+     - 0 routing, DRC and LVS clean without metal fill
+     - 1.083 mm2 of cells (sign-off), 42.0%

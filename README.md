@@ -8,54 +8,76 @@ sampling and alpha-weighted seams. The result leaves as a 64-bit valid/ready wri
 to the frame-store writer. The block is one flat level with nine
 `sky130_sram_2kbyte_1rw1r_32x512_8` macros and runs its core at 78 MHz.
 
-<img src="runs/r09_routed.png" alt="Routed layout of run 9" width="320">
+<img src="runs/r11_routed.png" alt="Routed layout of run 11" width="320">
 
-The block is **signed off**: run 9, the whole flow and sign-off from a clean checkout on
-the frozen RTL of commit 49596bb, gave SIGNOFF PASS (28 checks passed, none open). Setup is
-met at every corner in both modes (+0.449 ns at ss), hold at ff by +0.052 ns, no pin is
-over its slew, capacitance or fanout limit, and DRC, LVS, antennas and IR drop pass. One
-own check of the project stays open: the core clock tree misses the specification's
-insertion and skew targets (5.857 ns and 3.239 ns at ss in run 9, against 3.5 and 0.7 ns;
-best 4.634 and 1.885 ns in run 7, before the ECO's clock repeaters). It stands in
-`signoff/pending` with its cause, and sign-off's own clock checks (clock slew, port
-registers) pass.
+The block is **not signed off**. It is signed off only when the whole run gives SIGNOFF PASS
+and every own check of the project passes. Release 1.1's whole run from a clean checkout
+(run 11, `runs/r11_clean_run.rst`) gives SIGNOFF FAIL on two checks: `electrical`, where 98
+pins are over the SDC's 0.5 ns of slew at ss in both modes: 57 on core tree zone nets and
+their antenna diodes (up to 0.622 ns), 2 on a core tree arm net (0.502 ns), 15 on the
+`cam_pclk0` port net (0.555 ns; lane 0 has no port buffer), 8 on the net of a twin that the
+tree stage put on lane 3's tree (0.555 ns), 12 behind a repeater on the shift-mode core_clk
+net to the test muxes (0.501 ns), and 4 on two signal nets (0.525 and 0.521 ns) that the
+ECO's own extraction read under 0.45 ns; and `slack`, where the alpha SRAM's half-cycle read
+into `u_alpha_store.reg_rdata[14]` misses setup in `func` at ss by 0.018 ns. The ECO no
+longer repairs clock nets, so the clock nets' slew stands until the tree stage builds them
+legal. The project's own clock report fails too: the core tree reads 4.051 ns of insertion
+and 0.898 ns of skew at ss, against 3.5 and 0.7 ns. Release 1.0 (run 9) passed the sign-off
+command, but its clock report failed with 5.857 ns and 3.239 ns, so it was not signed off
+either.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the design of commit cc387f7, on which run 9's sign-off ran, with the
-records and documents that follow it up to the tag `1.0`. Run 9 (`runs/r09_clean_run.rst`)
-backs it: one `make signoff RECORD=--record` and one `make handoff` from a clean checkout
-with an empty build folder, SIGNOFF PASS, every hand-off view built and its eight checks
-passed, and `signoff run signoff/bev_compositor.toml --release` on the same database, which
-gave SIGNOFF PASS with 29 checks passed (its last lines are in the run record). What
-stays open is the `clock_report` row of `signoff/pending`: core_clk insertion and skew over
-the specification's 3.5 and 0.7 ns, best 4.634 and 1.885 ns at ss (run 7), because seven
-cell levels from a pin on the west edge cannot reach 3.5 ns at ss and the ECO's clock
-repeaters for slew add stages (design review, rows 16 to 18). The hand-off views carry no derate (integration notes, SRAM view
-and derates).
+Each release is named by the commit of the run that backs it. A release is made only from a
+run that the rule above signs off; 1.1 is not released yet.
+
+### 1.1, commit 7f8c65e: not released
+
+The core_clk tree is built anew in `flow/bev_compositor/clock_tree.tcl`: seven cell levels,
+four of them clkinv_16 inverters that carry the long wires (pin, tap, spine, arm), two
+clkbuf_16 levels that fan out near the sinks (zone, distribution), and the clock gates
+themselves at the leaves, cloned so that each clone stands at its own cluster of registers.
+Every level's net is capped, the trunk ends where its net reaches 0.40 pF, and the tree is
+balanced top-down with one delay cell in front of each early branch (specification, Clock
+tree). The ECO stage no longer touches a clock net. Single-load signal nets over 450 um of
+global route get buf_8 repeaters along their route before timing repair at global routing.
+CI runs the function checks and the flow through global placement side by side. Run 11
+(`runs/r11_clean_run.rst`) is the whole run; it gave SIGNOFF FAIL (above). Against run 9,
+the core tree's skew at ss fell from 3.239 to 0.898 ns and its insertion from 5.857
+to 4.051 ns, the hold buffers from 5,154 to 1,509, and the ECO's first round split 44
+nets against 134.
+
+### 1.0, commit cc387f7
+
+The first release: the frozen RTL of commit 49596bb, the flow to routing of commit 9c7bcd8
+and the ECO of commit 051a3db, backed by run 9 (`runs/r09_clean_run.rst`): SIGNOFF PASS
+with 28 checks, every hand-off view built and its eight checks passed. Records and documents
+up to commit 073b8a8 belong to it. Its `clock_report` own check failed: core_clk insertion
+5.857 ns and skew 3.239 ns at ss against 3.5 and 0.7 ns, so release 1.0 was not signed off
+by the rule above either, although its README said so.
 
 ## Targets
 
-Figures come from run 9 (RTL of commit 49596bb, flow of commit 9c7bcd8 to routing and
-051a3db for the ECO, whole sign-off run) unless the row says otherwise. "Run N" is a record
-in `runs/`.
+Figures come from run 11 (RTL of commit 49596bb, flow of commit 1257903 from the tree stage
+on, sign-off at commit 7f8c65e), the whole run of release 1.1, unless the row says
+otherwise. "Run N" is a record in `runs/`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core clock | 12.82 ns at ss, hold at ff | setup +0.449 ns at ss (register to register +0.659 ns); hold +0.052 ns at ff | run 9, sign-off |
-| camera and host clocks | 13.468 ns, 20 ns | met at every corner in both modes | run 9, sign-off |
+| core clock | 12.82 ns at ss, hold at ff | **missed**: setup -0.018 ns at ss in `func` (alpha SRAM read into `u_alpha_store.reg_rdata[14]`, 1 of 30,704 endpoints); hold +0.113 ns at ff (run 9: +0.449 and +0.052 ns) | run 11, sign-off |
+| camera and host clocks | 13.468 ns, 20 ns | met at every corner in both modes | run 11, sign-off |
 | throughput | at most 2.0 core cycles a pixel per unit | 2.0 | `test=workload` |
-| size | planned 38,000 cells | 88,857 cells from the flow's synthesis | run 9, sign-off |
-| outline | 1.6:1, long side west, 45% utilization | 2,375 x 3,800 um (9,025,000 um2), 44.6% after routing | run 9, `scripts/check_floorplan.tcl` |
-| skew | core 0.7 ns, each PCLK 0.5 ns | core 3.239 ns at ss, 1.203 ns at ff (run 7: 1.885 and 0.690 ns); PCLK at most 0.198 ns at ss and 0.071 ns at ff | run 9 extracted, `scripts/clock_report.tcl` |
-| insertion delay | core 3.5 ns, PCLK 3.0 ns | core 5.857 ns at ss, 2.183 ns at ff (run 7: 4.634 and 1.721 ns); PCLK at most 2.261 ns | run 9 extracted |
-| camera capture spread | 0.8 ns per lane at ss and ff | at most 0.268 ns at ss, 0.021 ns at ff | run 9, `scripts/lane_report.tcl` |
-| clock slew | 150 ps at tt on register clock pins | met (sign-off `clocks`, worst 137.6 ps) | run 9, sign-off |
-| signal slew | 0.5 ns at ss | met, worst 0.445 ns (an SRAM address pin; run 8: 34 pins over) | run 9, sign-off |
-| static IR drop | 3% per rail, 4 mW per SRAM added | 0.35% (VDD) and 0.38% (VSS), fed at the met5 strap ends on the west and east edges | run 9, sign-off |
-| power | | 115.8 mW on the workload at tt | run 9, sign-off |
+| size | planned 38,000 cells | 88,857 cells from the flow's synthesis | run 11, sign-off |
+| outline | 1.6:1, long side west, 45% utilization | 2,375 x 3,800 um (9,025,000 um2), 42.0% after routing (run 9: 44.6%) | run 11, sign-off |
+| skew | core 0.7 ns, each PCLK 0.5 ns | **missed**: core 0.898 ns at ss, 0.306 ns at ff (tree stage 0.299 ns at ss; run 9: 3.239 and 1.203 ns); PCLK at most 0.409 ns at ss and 0.156 ns at ff | run 11 extracted, `scripts/clock_report.tcl` |
+| insertion delay | core 3.5 ns, PCLK 3.0 ns | **missed**: core 4.051 ns at ss, 1.531 ns at ff (tree stage 3.928 ns at ss; run 9: 5.857 and 2.183 ns); PCLK at most 2.435 ns | run 11 extracted |
+| camera capture spread | 0.8 ns per lane at ss and ff | at most 0.267 ns at ss, 0.021 ns at ff | run 11, `scripts/lane_report.tcl` |
+| clock slew | 0.5 ns at ss on every pin, 150 ps at tt on register clock pins | **missed** at ss: 94 clock-net pins over, up to 0.622 ns on core tree zone nets (see above); met at tt, worst 139.7 ps | run 11, sign-off `electrical` and `clocks` |
+| signal slew | 0.5 ns at ss | **missed** on 4 pins of two signal nets (0.525 ns at worst), which the ECO's own extraction read under 0.45 ns | run 11, sign-off |
+| static IR drop | 3% per rail, 4 mW per SRAM added | 0.38% (VDD) and 0.39% (VSS), fed at the met5 strap ends on the west and east edges | run 11, sign-off |
+| power | | 130.2 mW on the workload at tt, 30.7 mW of it in the clock network (run 9: 115.8 mW) | run 11, sign-off |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20; both survivors proved equivalent | `make test`, `make mutant-proofs` |
-| scan | full scan, 8 chains stitched by location | 8 chains, 13,979 flops, 28,480 bits flushed through the final netlist | run 9, `scripts/scan_shift.sh` |
+| scan | full scan, 8 chains stitched by location | 8 chains, 13,979 flops and 5 lockup latches, 28,480 bits flushed through the final netlist | run 11, `scripts/scan_shift.sh` |
 | coverage | 90% of lines and branches | 99.7% of lines, 99.3% of branches | `make test` |
 
 ## Build and test
@@ -76,21 +98,25 @@ nothing, illegal macros, unconnected supplies, and `scripts/check_floorplan.tcl`
 utilization, keep-out, pin sides, macro orientation and routing layers), and the early
 sign-off run on the placed database. CI prints each job's exit status and time, and the
 last lines of a failed job's log, and fails when either job fails. The flow keeps its 8
-threads, and the function job gets the rest of the CPUs, but at least three.
+threads, and the function job gets the rest of the CPUs, but at least three. On commit 1ffdb01, with
+7 CPUs beside run 11's detailed routing, CI passed in 18 minutes 48 seconds (function job
+15 minutes 25 seconds, flow job 18 minutes 48 seconds); run 9's CI took 32 to 39 minutes
+with the jobs one after the other.
 
 `make place`, `make cts`, `make route`, `make eco` and `make final` carry the flow on, each
 stage kept while the hash of its inputs is unchanged. The ECO stage works on the routed
 block in rounds, each on parasitics extracted by OpenRCX with the kit's rules and cut
 resistances, until a round finds no pin over 0.45 ns of slew, setup of at least 0.05 ns and
-hold of at least 0.02 ns, at most six (run 9: four rounds, and a fifth found the block
-clean). A round repairs slew and capacitance with the resizer, moves the buffers that the
-resizer put in onto the routed wire of their net, splits every net still over 0.45 ns of slew at ss or over its capacitance limit
+hold of at least 0.02 ns, at most six (run 11: six rounds; the last three changed nothing, since setup on the flow's SDC stayed at -0.336 ns on enable paths into cloned gates, which the ECO does not repair). A round repairs slew and capacitance
+with the resizer, moves the buffers that the resizer put in onto the routed wire of their
+net, splits every signal net still over 0.45 ns of slew at ss or over its capacitance limit
 (repeaters placed on the routed wire for a net with one load, a buf_8 for the far half of a
-signal net's loads, a twin beside a clock driver whose input has room, a repeater by the pin
-for an input port), repairs hold to 0.1 ns, and then removes delay cells that hold repair
+net's loads, a repeater by the pin for an input port), repairs hold to 0.1 ns, and then removes delay cells that hold repair
 had stacked on paths with less than 0.3 ns of setup slack, where at least 0.25 ns of hold
 remains. It legalizes only new and resized cells and routes their nets again, each routing
-attempt in a session of its own. `make signoff` builds to GDS, runs the
+attempt in a session of its own. It never resizes, splits, twins or buffers a clock net: a
+clock pin over its limit is reported and left to the tree stage, where the fix belongs.
+`make signoff` builds to GDS, runs the
 whole sign-off and then the project's own checks (`scripts/own_checks.sh`: clock report,
 lane report, floorplan, four-state and scan shift). `make bad-inputs` runs each own check on
 a bad input that it must fail, and `make mutant-proofs` proves the two mutants that the
