@@ -81,8 +81,9 @@ proc electrical_misses { report } {
 # wires while it works (run 8: 25 pins over 0.5 ns and hold at -0.01 ns after three rounds).
 # Rounds go on until one finds the extracted block clean with margin: no pin over 0.45 ns of
 # slew or over its capacitance limit, setup at least 0.05 ns and hold at least 0.02 ns at
-# both corners. That round writes its input as 5_route.odb and changes nothing. The last
-# round allowed (ECO_ROUNDS) writes 5_route.odb whatever it finds.
+# both corners. That round writes its input as 5_route.odb and changes nothing, as does a
+# round that finds only a setup miss. The last round allowed (ECO_ROUNDS) writes 5_route.odb
+# whatever it finds.
 set_max_transition 0.45 [current_design]
 report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/eco${eco_round}_electrical_limits.rpt
 set_max_transition 0.5 [current_design]
@@ -97,6 +98,15 @@ if { [llength $clock_pins] > 0 } {
 if { $electrical == 0 && $setup_slack >= 0.05e-9 && $hold_slack >= 0.02e-9 } {
   file copy -force $::env(RESULTS_DIR)/$eco_input $::env(RESULTS_DIR)/5_route.odb
   puts "eco: round $eco_round finds the block clean, $eco_input is the result"
+  exit
+}
+# A round repairs slew, capacitance and hold, and never setup, so with none of those left
+# another round changes nothing (run 11: rounds 4 to 6 changed no cell, with setup at
+# -0.336 ns on enable paths into cloned gates). The setup miss is left to sign-off.
+if { $electrical == 0 && $hold_slack >= 0.02e-9 } {
+  file copy -force $::env(RESULTS_DIR)/$eco_input $::env(RESULTS_DIR)/5_route.odb
+  puts [format "eco: round %d leaves setup at %.3f ns, which no round repairs; %s is the result" \
+    $eco_round [expr { $setup_slack * 1e9 }] $eco_input]
   exit
 }
 

@@ -107,21 +107,25 @@ with the jobs one after the other.
 stage kept while the hash of its inputs is unchanged. The ECO stage works on the routed
 block in rounds, each on parasitics extracted by OpenRCX with the kit's rules and cut
 resistances, until a round finds no pin over 0.45 ns of slew, setup of at least 0.05 ns and
-hold of at least 0.02 ns, at most six (run 11: six rounds; the last three changed nothing, since setup on the flow's SDC stayed at -0.336 ns on enable paths into cloned gates, which the ECO does not repair). A round repairs slew and capacitance
-with the resizer, moves the buffers that the resizer put in onto the routed wire of their
-net, splits every signal net still over 0.45 ns of slew at ss or over its capacitance limit
-(repeaters placed on the routed wire for a net with one load, a buf_8 for the far half of a
-net's loads, a repeater by the pin for an input port), repairs hold to 0.1 ns, and then removes delay cells that hold repair
-had stacked on paths with less than 0.3 ns of setup slack, where at least 0.25 ns of hold
-remains. It legalizes only new and resized cells and routes their nets again, each routing
-attempt in a session of its own. It never resizes, splits, twins or buffers a clock net: a
-clock pin over its limit is reported and left to the tree stage, where the fix belongs.
-`make signoff` builds to GDS, runs the
-whole sign-off and then the project's own checks (`scripts/own_checks.sh`: clock report,
-lane report, floorplan, four-state and scan shift). `make bad-inputs` runs each own check on
-a bad input that it must fail, and `make mutant-proofs` proves the two mutants that the
-bench cannot kill equivalent to the design (CI runs it). Point `build/` at a scratch folder
-first if the checkout is small.
+hold of at least 0.02 ns, at most six (run 11: six rounds; the last three changed nothing,
+since setup on the flow's SDC stayed at -0.336 ns on enable paths into cloned gates, which
+the ECO does not repair). Since run 11 the stage also ends on a round that finds only a
+setup miss; run 11's round 4, run again alone on its input with that rule, ended there at
+once, and no whole run has used it yet. A round repairs slew and capacitance with the
+resizer, moves the buffers that the resizer put in onto the routed wire of their net, splits
+every signal net still over 0.45 ns of slew at ss or over its capacitance limit (repeaters
+placed on the routed wire for a net with one load, a buf_8 for the far half of a net's
+loads, a repeater by the pin for an input port), repairs hold to 0.1 ns, and then removes
+delay cells that hold repair had stacked on paths with less than 0.3 ns of setup slack,
+where at least 0.25 ns of hold remains. It legalizes only new and resized cells and routes
+their nets again, each routing attempt in a session of its own. It never resizes, splits,
+twins or buffers a clock net: a clock pin over its limit is reported and left to the tree
+stage, where the fix belongs. `make signoff` builds to GDS, runs the whole sign-off and then
+the project's own checks (`scripts/own_checks.sh`: clock report, lane report, floorplan,
+four-state and scan shift). `make bad-inputs` runs each own check on a bad input that it
+must fail, and `make mutant-proofs` proves the two mutants that the bench cannot kill
+equivalent to the design (CI runs it). Point `build/` at a scratch folder first if the
+checkout is small.
 
 The sign-off command judges everything that it checks. Where the project adds checks of its
 own (clock insertion and skew, camera capture spread, utilization over the core less the
