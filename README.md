@@ -104,7 +104,8 @@ threads, and the function job gets the rest of the CPUs, but at least three. On 
 with the jobs one after the other.
 
 `make place`, `make cts`, `make route`, `make eco` and `make final` carry the flow on, each
-stage kept while the hash of its inputs is unchanged. The ECO stage works on the routed
+stage kept while the hash of its inputs is unchanged. The hash also covers the RTL and SDC
+file names, which are absolute, so a checkout at another path builds every stage again. The ECO stage works on the routed
 block in rounds, each on parasitics extracted by OpenRCX with the kit's rules and cut
 resistances, until a round finds no pin over 0.45 ns of slew, setup of at least 0.05 ns and
 hold of at least 0.02 ns, at most six (run 11: six rounds; the last three changed nothing,
