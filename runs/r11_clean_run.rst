@@ -452,3 +452,34 @@ eight checks passed (LEF with 218 signal pins and 138 met5 obstructions, the pin
 218 pins, six timing views within 1.5 ps of the routed block at the five checked ports).
 The views' core_clk latency (rising edge, without derates) is 2.747 to 3.602 ns at ss and
 1.065 to 1.357 ns at ff in ``func`` (integration notes, Clocks).
+
+What run 11 leaves open
+-----------------------
+
+Each item below was read on run 11's final block or its logs; none is fixed in the flow
+yet, except the ECO's stopping rule.
+
+- Zone nets: 57 pins over 0.5 ns at ss. The zone cap (0.30 pF on the script's estimate)
+  comes out at up to 1.31 times on extraction, and lower caps multiplied the levels above
+  at the tree stage (tree attempts). The next tree sets each level's cap against the
+  extracted ratio for its kind of net: about 0.73 for the trunk, up to 1.56 for a net that
+  runs north or south across SRAM rows.
+- An arm net at 0.502 ns, at an antenna diode on it.
+- The ``cam_pclk0`` port net: lane 0's clock mux stands 860 um from its pin on the final
+  block, and the port net (with 13 antenna diodes) reaches 0.555 ns. The tree stage gives a
+  port a clkbuf_16 by its pin only when its loads lie over 300 um away, and its log names
+  only ``cam_pclk3``; why lane 0's mux was within that reach at the tree stage and not at
+  the end was not traced.
+- The net of the twin that the tree stage gave lane 3's tree (``clock_twin_net0``) reaches
+  0.555 ns; the twin was made on a placement estimate of 0.662 ns.
+- The shift-mode core_clk net to the test muxes: 12 pins behind a repeater that the tree
+  builder's long-wire repair put in (``load_slew54038``) reach 0.501 ns.
+- Two signal nets (``net55822``, ``_008321_``) reach 0.525 and 0.521 ns in sign-off, where
+  the ECO's OpenRCX extraction read every signal pin under 0.45 ns in rounds 4 to 6. The
+  two extractions were not compared.
+- The alpha SRAM's half-cycle read, -0.018 ns: balancing gives an SRAM clock pin delay like
+  a register, which moves its falling launch edge late.
+- Enable paths into cloned gates miss setup by up to 0.34 ns with the flow's SDC, not with
+  sign-off's mode SDCs; the ECO's stopping rule therefore never saw setup of 0.05 ns.
+- Balancing overshoot: delay on a zone and on a leaf below it add up to 0.07 ns past the
+  target at the tree stage, and the latest sink carries 0.64 ns of balancing cells.
