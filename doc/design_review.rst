@@ -323,14 +323,17 @@ named ``test=NAME`` is a run of the top-level testbench.
      - The Budget gives them at 0.4 ns of input slew with the edge that binds.
      - Reading of the specification
    * - 33
-     - A cloned gate's enable (GATE) and test enable (SCE) now fan out to every clone, up to
-       2,169 gate pins in all, and the gate is clocked one leaf ahead of its registers.
+     - A cloned gate's enable (GATE) and test enable (SCE) now fan out to every clone
+       (2,267 gate cells in run 11, up to 63 for one gate), and the gate is clocked one leaf
+       ahead of its registers.
      - low
      - The enable nets are signal nets, repaired for slew and timed by the flow and
        sign-off. A gate stands at its cluster and drives it directly, so it is clocked about
        one leaf (about 0.5 ns at ss) ahead of its registers, and the core cycle row of the
-       Budgets table says so.
-     - Sign-off ``slack`` on run 11
+       Budgets table says so. Open with the flow's SDC: there the enable paths miss by up to
+       0.34 ns on run 11's extracted block, and the ECO's stopping rule never saw setup of
+       0.05 ns.
+     - Sign-off ``slack`` on run 11 (no enable path misses in ``func`` or ``shift``)
    * - 34
      - The SRAM clock pins hang on clkbuf_8 leaves like registers, but the half-cycle read
        and the SRAM's duty cycle rest on a typical view only.

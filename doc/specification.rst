@@ -525,7 +525,8 @@ cells (0.92 ns at ss), which move its falling launch edge late on the half-cycle
 path, and run 11's sign-off finds that read 0.018 ns short of setup at ss (``func``,
 ``u_alpha_store.reg_rdata[14]``). Enable paths into cloned gates miss setup by up to 0.34 ns
 with the flow's SDC (scan enable free), since a gate is clocked one leaf stage ahead of its
-registers and its enable reaches up to 14 clones; sign-off's mode SDCs do not show them.
+registers and its enable reaches every clone of its gate (up to 63 cells for one gate); sign-off's
+mode SDCs do not show them.
 
 Camera and host trees
 ~~~~~~~~~~~~~~~~~~~~~

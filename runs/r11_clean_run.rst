@@ -128,8 +128,8 @@ Stages
      - 0 violations; antenna rounds of 39, 2 and 0 nets
    * - ECO, round 1
      - 33 min
-     - reads 1,115 pins over 0.45 ns or their capacitance limit (142 of them on the core
-       tree, left alone), setup -0.351 ns, hold +0.077 ns (OpenRCX at ss and ff, as every
+     - reads 1,115 pins over 0.45 ns or their capacitance limit (142 of them on clock
+       nets, left alone), setup -0.351 ns, hold +0.077 ns (OpenRCX at ss and ff, as every
        round below, with the flow's SDC); 283 cells resized and 31 buffers, all moved onto
        the wire; 44 signal nets split; 2 hold buffers; 361 new or changed cells
    * - ECO, round 2
@@ -160,7 +160,7 @@ the worst arm net 0.503 ns at a diode. By level, the worst slew is 0.621 ns on z
 on spine nets and 0.173 ns at a register clock pin.
 
 The ECO's first round read 1,115 pins over 0.45 ns or their capacitance limit, 142 of
-them on the core tree, which it left alone, and split 44 signal nets, against 1,364 pins
+them on clock nets, which it left alone, and split 44 signal nets, against 1,364 pins
 and 134 nets in run 9's first round. The single-load nets that it split carried 111 to 312
 um of routed wire, against up to 1,164 um in run 9: the repeaters at global routing took
 the long ones.
@@ -168,7 +168,8 @@ the long ones.
 Two setup misses appeared on the extracted block that run 9 did not have. With the flow's
 SDC (scan enable free), enable paths into cloned gates miss by up to 0.34 ns (the GATE pin
 of ``u_unit1_u_sampler_u_cg_horizontal_u_cell_clone8``): a gate is now clocked one leaf
-stage ahead of its registers, and its enable reaches up to 14 clones across the die. With
+stage ahead of its registers, and its enable reaches every clone of
+its gate across the die (up to 63 cells for one gate). With
 the ``func`` SDC the worst core_clk path is the alpha SRAM's half-cycle read into
 ``u_alpha_store.reg_rdata[14]`` at -0.018 ns: the SRAM's leaf took two balancing cells
 (0.92 ns) ahead of the falling launch edge, and the read data takes 5.0 ns through 19 buffers
