@@ -607,7 +607,7 @@ Budgets
      - project scripts measure
    * - clock slew
      - 0.5 ns on every pin at ss (the SDC's limit), 150 ps on register clock pins at tt
-     - leaf loads of at most about 0.12 pF
+     - a cap on every tree level's net (Clock tree); leaf nets of at most 0.04 pF
    * - static IR drop
      - 3% per rail (54 mV) with 4 mW per SRAM on top of its Liberty power
      - strap pitch from the drop
