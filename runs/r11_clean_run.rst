@@ -469,8 +469,9 @@ yet, except the ECO's stopping rule.
 - The ``cam_pclk0`` port net: lane 0's clock mux stands 860 um from its pin on the final
   block, and the port net (with 13 antenna diodes) reaches 0.555 ns. The tree stage gives a
   port a clkbuf_16 by its pin only when its loads lie over 300 um away, and its log names
-  only ``cam_pclk3``; why lane 0's mux was within that reach at the tree stage and not at
-  the end was not traced.
+  only ``cam_pclk3``: the mux stood at (129, 3710) in the placed database and at (384, 3253)
+  in the tree stage's result, so it moved after that check, during the tree stage. What
+  moved it was not traced.
 - The net of the twin that the tree stage gave lane 3's tree (``clock_twin_net0``) reaches
   0.555 ns; the twin was made on a placement estimate of 0.662 ns.
 - The shift-mode core_clk net to the test muxes: 12 pins behind a repeater that the tree
