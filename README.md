@@ -100,7 +100,9 @@ sign-off run on the placed database. CI prints each job's exit status and time, 
 last lines of a failed job's log, and fails when either job fails. The flow keeps its 8
 threads, and the function job gets the rest of the CPUs, but at least three. On commit 1ffdb01, with
 7 CPUs beside run 11's detailed routing, CI passed in 18 minutes 48 seconds (function job
-15 minutes 25 seconds, flow job 18 minutes 48 seconds); run 9's CI took 32 to 39 minutes
+15 minutes 25 seconds, flow job 18 minutes 48 seconds); on commit 87e6fd3, alone on the
+15-CPU machine, in 19 minutes 17 seconds (function job 13 minutes 4 seconds on 7 CPUs, flow
+job 19 minutes 17 seconds). The flow job sets the time. Run 9's CI took 32 to 39 minutes
 with the jobs one after the other.
 
 `make place`, `make cts`, `make route`, `make eco` and `make final` carry the flow on, each
