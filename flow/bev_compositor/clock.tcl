@@ -47,12 +47,49 @@ foreach iterm $lone {
 
 # CAMERA AND HOST TREE NETS NEAR THE SLEW LIMIT
 # The ECO leaves the clock trees alone, so a tree-builder net that the estimate puts over
-# 0.38 ns at ss, with margin for the extracted wire, is mended here. In run 9 the ECO gave two
+# 0.35 ns at ss, with margin for the extracted wire, is mended here. In run 9 the ECO gave two
 # such leaf nets of lanes 0 and 3 a twin. A driver below clkbuf_16 is made clkbuf_16, and a
-# clkbuf_16 gets a twin beside it that takes the half of its loads farther away.
+# clkbuf_16 gets a twin at the centroid of the half of its loads farther away. Passes repeat
+# on the new estimate until no net is over: in run 11 a single pass at 0.38 ns gave lane 3's
+# twin loads on both sides of an SRAM row, and its net reached 0.555 ns extracted.
+# The shift-mode path from core_clk to the lanes' test muxes is held to the same bound: the
+# tree builder's repeaters on it left a buf_12 driving 609 um to lane 3's mux in run 11, at
+# 0.501 ns extracted.
+proc test_path_nets { block } {
+  set nets {}
+  set pending [list [[[$block findInst core_clk_test] findITerm X] getNet]]
+  while { [llength $pending] > 0 } {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if { $net eq "NULL" } continue
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] && [string match *buf_* [[[$iterm getInst] getMaster] getName]] } {
+        lappend pending [[[$iterm getInst] findITerm X] getNet]
+      }
+    }
+  }
+  return $nets
+}
+# Its estimate misses the detours round the SRAMs (that net read 0.246 ns here on the same
+# placement, twice as little as extracted), so every driver on the path is made clkbuf_16 first.
+foreach net [test_path_nets $block] {
+  set inst [[$net getFirstOutput] getInst]
+  if { [[$inst getMaster] getName] ne "sky130_fd_sc_hd__clkbuf_16" } {
+    puts "clock: test path driver [$inst getName] made clkbuf_16 from [[$inst getMaster] getName]"
+    $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+  }
+}
 set index 0
+for { set pass 0 } { $pass < 4 } { incr pass } {
+set mended 0
+set checked [test_path_nets $block]
 foreach net [$block getNets] {
-  if { ![string match clknet_* [$net getName]] } continue
+  if { [string match clknet_* [$net getName]] || [string match clock_twin_net* [$net getName]] } {
+    lappend checked $net
+  }
+}
+foreach net $checked {
   set driver [$net getFirstOutput]
   if { $driver eq "NULL" } continue
   set inst [$driver getInst]
@@ -62,7 +99,8 @@ foreach net [$block getNets] {
       set slew [expr { max($slew, [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]) }]
     }
   }
-  if { $slew <= 0.38 } continue
+  if { $slew <= 0.35 } continue
+  incr mended
   set master [[$inst getMaster] getName]
   if { $master ne "sky130_fd_sc_hd__clkbuf_16" } {
     $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
@@ -76,9 +114,20 @@ foreach net [$block getNets] {
     lassign [[$iterm getInst] getLocation] lx ly
     lappend loads [list $iterm [expr { abs($lx - $x) + abs($ly - $y) }]]
   }
+  if { [llength $loads] < 2 } continue
   set far [lrange [lsort -integer -index 1 $loads] [expr { [llength $loads] / 2 }] end]
+  set sum_x 0
+  set sum_y 0
+  foreach load $far {
+    lassign [[[lindex $load 0] getInst] getLocation] lx ly
+    incr sum_x $lx
+    incr sum_y $ly
+  }
+  while { [$block findInst clock_twin$index] ne "NULL" } {
+    incr index
+  }
   set twin [odb::dbInst_create $block [$inst getMaster] clock_twin$index]
-  $twin setLocation $x $y
+  $twin setLocation [expr { $sum_x / [llength $far] }] [expr { $sum_y / [llength $far] }]
   $twin setPlacementStatus PLACED
   [$twin findITerm A] connect [[$inst findITerm A] getNet]
   set twin_net [odb::dbNet_create $block clock_twin_net$index]
@@ -90,6 +139,10 @@ foreach net [$block getNets] {
   }
   puts [format "clock: %s at %.3f ns, %d of %d loads to a twin" [$net getName] $slew [llength $far] [llength $loads]]
   incr index
+}
+detailed_placement
+estimate_parasitics -placement
+if { $mended == 0 } break
 }
 global_connect
 estimate_parasitics -placement

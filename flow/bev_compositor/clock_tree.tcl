@@ -41,7 +41,10 @@ proc net_loads { net } {
 }
 
 # Estimated capacitance of a net from a driver at the centroid to the sinks, in pF. The wire
-# is the larger of the half perimeter and the usual Steiner estimate for scattered points.
+# is the larger of the half perimeter and the usual Steiner estimate for scattered points,
+# times the level's wire factor: the ratio of extracted to estimated wire that run 11 measured
+# on that level's nets (specification, Clock tree).
+set ::wire_factor 1.0
 proc group_cap { sinks } {
   set xs [lmap sink $sinks { expr { [lindex $sink 1] / 1000.0 } }]
   set ys [lmap sink $sinks { expr { [lindex $sink 2] / 1000.0 } }]
@@ -53,11 +56,11 @@ proc group_cap { sinks } {
   foreach sink $sinks {
     set pins [expr { $pins + [lindex $sink 3] }]
   }
-  return [expr { $pins + $wire * $::wire_cap }]
+  return [expr { $pins + $wire * $::wire_cap * $::wire_factor }]
 }
 
-# Channel of a point: the band between two SRAM rows, the inside of a row (the A/B gap or
-# the west margin), or the east column
+# Channel of a point: the band between two SRAM rows, a gap inside a row (west of its first
+# SRAM, or between two of them), or the east column
 proc channel_of { x y } {
   if { $x > $::macro_east } {
     return east
@@ -68,21 +71,28 @@ proc channel_of { x y } {
     if { $y >= $top } {
       incr band
     } elseif { $y > $bottom } {
-      return row$band
+      set gap 0
+      foreach edge $::macro_edges($row) {
+        if { $x >= $edge } {
+          incr gap
+        }
+      }
+      return row${band}_$gap
     }
   }
   return band$band
 }
 
 # Recursive bisection at the median of the longer side, until a group's estimated net fits
-# max_cap and, where given, spans at most max_span um each way. Groups of 500 um or less are
-# first split by channel, since a short net that crosses an SRAM row has no tracks to do it.
-proc split_sinks { sinks max_cap { max_span 0 } } {
+# max_cap and, where given, spans at most max_span um each way. Groups of channel_span um or
+# less (500 unless given) are first split by channel, since a short net that crosses an SRAM
+# row has no tracks to do it.
+proc split_sinks { sinks max_cap { max_span 0 } { channel_span 500 } } {
   set xs [lmap sink $sinks { lindex $sink 1 }]
   set ys [lmap sink $sinks { lindex $sink 2 }]
   set width  [expr { ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($::dbu) }]
   set height [expr { ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::dbu) }]
-  if { $width <= 500 && $height <= 500 } {
+  if { $width <= $channel_span && $height <= $channel_span } {
     set channels [dict create]
     foreach sink $sinks {
       dict lappend channels [channel_of [lindex $sink 1] [lindex $sink 2]] $sink
@@ -90,7 +100,7 @@ proc split_sinks { sinks max_cap { max_span 0 } } {
     if { [dict size $channels] > 1 } {
       set groups {}
       dict for {channel members} $channels {
-        set groups [concat $groups [split_sinks $members $max_cap $max_span]]
+        set groups [concat $groups [split_sinks $members $max_cap $max_span $channel_span]]
       }
       return $groups
     }
@@ -104,8 +114,8 @@ proc split_sinks { sinks max_cap { max_span 0 } } {
   }
   set sorted [lsort -integer -index [expr { $width >= $height ? 1 : 2 }] $sinks]
   set half [expr { [llength $sorted] / 2 }]
-  return [concat [split_sinks [lrange $sorted 0 [expr { $half - 1 }]] $max_cap $max_span] \
-    [split_sinks [lrange $sorted $half end] $max_cap $max_span]]
+  return [concat [split_sinks [lrange $sorted 0 [expr { $half - 1 }]] $max_cap $max_span $channel_span] \
+    [split_sinks [lrange $sorted $half end] $max_cap $max_span $channel_span]]
 }
 
 proc output_term { inst } {
@@ -193,32 +203,89 @@ proc clock_cell { level master_name name x y loads } {
   return [sink_of [$cell findITerm A]]
 }
 
-# One cell for each group of sinks, at the group's centroid; returns their inputs
-proc drive_groups { level master_name prefix sinks max_cap grouping } {
+# One cell for each group of sinks, at the group's centroid; returns their inputs. The level's
+# wire factor holds while its groups are formed.
+proc drive_groups { level master_name prefix sinks max_cap grouping { factor 1.0 } { channel_span 500 } } {
   set inputs {}
   set largest 0.0
-  set groups [expr { $grouping eq "compact" ? [cluster_sinks $sinks $max_cap] : [split_sinks $sinks $max_cap] }]
+  set ::wire_factor $factor
+  set groups [expr { $grouping eq "compact" ? [cluster_sinks $sinks $max_cap] : [split_sinks $sinks $max_cap 0 $channel_span] }]
   foreach group $groups {
     lassign [centroid $group] x y
     lappend inputs [clock_cell $level $master_name $prefix[llength $inputs] $x $y \
       [lmap sink $group { lindex $sink 0 }]]
     set largest [expr { max($largest, [group_cap $group]) }]
   }
+  set ::wire_factor 1.0
   puts [format "clock_tree: %-12s %4d cells, nets up to %.3f pF estimated" $level [llength $inputs] $largest]
   return $inputs
+}
+
+# Estimated capacitance of the net that a tree cell drives, with the given wire factor
+proc driven_cap { inst factor } {
+  set output [$inst findITerm [output_term $inst]]
+  set sinks [concat [list [sink_of $output]] [lmap iterm [net_loads [$output getNet]] { sink_of $iterm }]]
+  set ::wire_factor $factor
+  set cap [group_cap $sinks]
+  set ::wire_factor 1.0
+  return $cap
+}
+
+# Wire sharing between a level and the level below. A cell of the level whose net is over its
+# cap pulls its farthest load cell toward itself, 25 um at a time, while that cell's own net
+# stays within the lower level's cap; then the next farthest. A lone far cluster hangs below a
+# chain of cells with one load each, which all stand at the cluster, so the whole distance
+# fell on the top net of the chain (run 11 attempt V1: a tap net of 1,963 um up the west
+# margin to a zone of lane 0's row, 0.460 pF estimated).
+proc share_wire { level cap factor lower_cap lower_factor } {
+  set block [ord::get_db_block]
+  set step [expr { round(25 * $::dbu) }]
+  foreach name $::clock_levels($level) {
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] px py
+    set fixed {}
+    while { [driven_cap $inst $factor] > $cap } {
+      set farthest ""
+      set farthest_distance 0
+      foreach iterm [net_loads [[$inst findITerm [output_term $inst]] getNet]] {
+        set load [$iterm getInst]
+        if { [lsearch -exact $fixed [$load getName]] >= 0 } continue
+        lassign [$load getLocation] x y
+        set distance [expr { abs($x - $px) + abs($y - $py) }]
+        if { $distance > $farthest_distance } {
+          set farthest $load
+          set farthest_distance $distance
+        }
+      }
+      if { $farthest eq "" || $farthest_distance <= $step } break
+      lassign [$farthest getLocation] x y
+      set fraction [expr { double($step) / $farthest_distance }]
+      $farthest setLocation [expr { round($x + ($px - $x) * $fraction) }] [expr { round($y + ($py - $y) * $fraction) }]
+      if { [driven_cap $farthest $lower_factor] > $lower_cap } {
+        $farthest setLocation $x $y
+        lappend fixed [$farthest getName]
+      }
+    }
+    puts [format "clock_tree: %s net %.3f pF estimated after sharing" $name [driven_cap $inst $factor]]
+  }
 }
 
 proc sta_pin { inst term } {
   return [get_pins "[$inst getName]/$term"]
 }
 
-# Latest sink arrival below every tree cell, from one pass over the sinks
+# Latest sink arrival below every tree cell, from one pass over the sinks. A leaf that clocks
+# an SRAM counts its arrival sram_lead later than it is, so that balancing leaves it that much
+# early.
 proc latest_below {} {
   set latest [dict create]
   dict for {leaf pins} $::leaf_sinks {
     set arrival 0.0
     foreach pin $pins {
       set arrival [expr { max($arrival, [get_property $pin arrival_max_rise]) }]
+    }
+    if { [dict exists $::sram_leaves $leaf] } {
+      set arrival [expr { $arrival + $::sram_lead }]
     }
     set name $leaf
     while { 1 } {
@@ -257,6 +324,7 @@ foreach inst [macro_instances sky130_sram_2kbyte_1rw1r_32x512_8 {.}] {
   if { [lsearch -exact $::macro_rows [list [$box yMin] [$box yMax]]] < 0 } {
     lappend ::macro_rows [list [$box yMin] [$box yMax]]
   }
+  lappend ::macro_edges([list [$box yMin] [$box yMax]]) [$box xMax]
 }
 set ::macro_rows [lsort -integer -index 0 $::macro_rows]
 
@@ -303,16 +371,24 @@ proc build_core_clock_tree {} {
   set leaf_cap     0.04   ;# pF, about 0.22 ns of slew at ss for sdlclkp_4
   set leaf_span    100    ;# um
   # Caps on each level's estimated net. By the kit's Liberty at ss, clkbuf_16 reaches 0.45 ns
-  # of slew at about 0.29 pF and clkinv_16 (falling output) at about 0.41 pF. Lower caps on the
-  # zones (0.25 pF), arms and spines (0.36 pF) made more cells on every level above, up to 8
-  # taps and 0.73 pF on the trunk, at the tree stage of run 11; so the zones keep 0.30 pF and
-  # their slew is read on the extracted block (specification, Clock tree).
+  # of slew at about 0.29 pF and clkinv_16 (falling output) at about 0.41 pF. Run 11's zone
+  # nets, capped at 0.30 pF of plain estimate, extracted at up to 0.383 pF and 0.605 ns, and
+  # its arm nets, capped at 0.40 pF, at up to 0.457 pF and 0.502 ns. So the zone and arm caps
+  # are extracted capacitance, reached through the level's wire factor, and a zone never spans
+  # two channels: run 11's zone21 net went round an SRAM on met1 and met2 and reached 0.622 ns
+  # with 0.313 pF (specification, Clock tree).
   set buffer_cap   0.24   ;# distribution
-  set zone_cap     0.30
-  set arm_cap      0.40
+  set zone_cap     0.27   ;# extracted, with zone_factor
+  set zone_factor  1.35
+  set arm_cap      0.40   ;# extracted, with arm_factor
+  set arm_factor   1.2
   set spine_cap    0.45
   set tap_cap      0.30
-  set pin_cap      0.40   ;# the pin inverter's trunk
+  set tap_factor   1.3    ;# for the tap nets once the taps stand on the trunk
+  # Run 11's trunk, 1,281 um of straight met3, extracted at 0.281 pF against 0.40 pF estimated:
+  # its wire at 0.58 times the estimate.
+  set pin_cap      0.40   ;# the pin inverter's trunk, extracted, with trunk_factor
+  set trunk_factor 0.75
   # The flow's placement estimate of met3. Run 9's extracted clock nets at ss carry 0.14 to
   # 0.20 fF/um, so the caps leave a margin for the routed wire.
   set ::wire_cap 0.215e-3 ;# pF/um
@@ -384,8 +460,9 @@ proc build_core_clock_tree {} {
   # a clock buffer at the same load. Their groups are made compact by k-means, since a
   # bisection by count pairs cells that lie far apart.
   set distribution [drive_groups distribution $buffer_master core_clk_distribution $leaf_inputs $buffer_cap bisection]
-  set zones [drive_groups zone $buffer_master core_clk_zone $distribution $zone_cap bisection]
-  set arms [drive_groups arm $inverter_master core_clk_arm $zones $arm_cap compact]
+  set zones [drive_groups zone $buffer_master core_clk_zone $distribution $zone_cap bisection \
+    $zone_factor 1e9]
+  set arms [drive_groups arm $inverter_master core_clk_arm $zones $arm_cap compact $arm_factor]
   set spines [drive_groups spine $inverter_master core_clk_spine $arms $spine_cap compact]
   set upper_levels {distribution zone arm spine}
 
@@ -405,6 +482,7 @@ proc build_core_clock_tree {} {
   # The trunk ends where its net reaches the pin cap: a tap east of that end moves west to it,
   # and its own net carries the rest of the way to its spines.
   set trunk_end [tcl::mathfunc::max {*}[lmap name $::clock_levels(tap) { lindex [[$block findInst $name] getLocation] 0 }]]
+  set ::wire_factor $trunk_factor
   while { 1 } {
     set trunk [list [list {} $edge_x $pin_y 0.0]]
     foreach name $::clock_levels(tap) {
@@ -415,6 +493,7 @@ proc build_core_clock_tree {} {
     if { [group_cap $trunk] <= $pin_cap || $trunk_end <= $edge_x } break
     set trunk_end [expr { $trunk_end - round(25 * $dbu) }]
   }
+  set ::wire_factor $tap_factor
   foreach name $::clock_levels(tap) {
     set tap [$block findInst $name]
     $tap setLocation [expr { min([lindex [$tap getLocation] 0], $trunk_end) }] $pin_y
@@ -425,13 +504,19 @@ proc build_core_clock_tree {} {
     set net_sinks [concat [list [sink_of $output]] [lmap iterm [net_loads [$output getNet]] { sink_of $iterm }]]
     set largest [expr { max($largest, [group_cap $net_sinks]) }]
   }
+  set ::wire_factor 1.0
   puts [format "clock_tree: trunk ends at x %.0f um, tap nets up to %.3f pF estimated" \
     [expr { $trunk_end / double($dbu) }] $largest]
+  # wire sharing, top-down; zones stay in their channels
+  share_wire tap 0.40 $tap_factor 0.40 $arm_factor
+  share_wire spine 0.40 $arm_factor 0.40 $arm_factor
   set taps [lmap name $::clock_levels(tap) { sink_of [[$block findInst $name] findITerm A] }]
   set pin_cell [clock_cell pin $inverter_master core_clk_pin $edge_x $pin_y [lmap tap $taps { lindex $tap 0 }]]
   [lindex $pin_cell 0] connect $pin_net
   set trunk [concat $taps [list [sink_of [[$block findInst core_clk_pin] findITerm Y]]]]
+  set ::wire_factor $trunk_factor
   puts [format "clock_tree: pin inverter drives %d taps, %.3f pF estimated" [llength $taps] [group_cap $trunk]]
+  set ::wire_factor 1.0
 
   odb::dbNet_destroy $held_net
   detailed_placement
@@ -446,6 +531,12 @@ proc build_core_clock_tree {} {
   set_propagated_clock [get_clocks core_clk]
   set delay_sizes {clkbuf_2 clkdlybuf4s15_2 clkdlybuf4s18_2 clkdlybuf4s25_2 clkdlybuf4s50_2}
   set delay_floor 0.05      ;# ns, no delay cell for less
+  # The alpha SRAM's read is a half-cycle path (it launches on the falling edge), and in run 11
+  # it missed setup by 0.018 ns at ss behind 0.92 ns of balancing cells on the SRAM's branch,
+  # while every path into an SRAM had 4.3 ns of setup slack or more. SRAM clock pins are kept
+  # 0.2 ns early, within the 0.7 ns skew target.
+  set ::sram_lead 0.2
+  set ::sram_leaves [dict create]
 
   # Tree cells below the pin inverter, with their parents and the sink pins of each leaf
   set ::tree_parent [dict create]
@@ -456,8 +547,13 @@ proc build_core_clock_tree {} {
       set driver [[[$inst findITerm [input_term $inst]] getNet] getFirstOutput]
       dict set ::tree_parent $name [[$driver getInst] getName]
       if { $level eq "leaf" } {
-        dict set ::leaf_sinks $name [lmap iterm [net_loads [[$inst findITerm [output_term $inst]] getNet]] {
-          sta_pin [$iterm getInst] [[$iterm getMTerm] getName] }]
+        set loads [net_loads [[$inst findITerm [output_term $inst]] getNet]]
+        dict set ::leaf_sinks $name [lmap iterm $loads { sta_pin [$iterm getInst] [[$iterm getMTerm] getName] }]
+        foreach iterm $loads {
+          if { [[[$iterm getInst] getMaster] isBlock] } {
+            dict set ::sram_leaves $name 1
+          }
+        }
       }
     }
   }
@@ -548,8 +644,10 @@ proc build_core_clock_tree {} {
 
 # CLOCK PORT BUFFERS
 # The placer puts a lane's clock mux up to 625 um from its clock pin (lane 3 on run 9's
-# placement), and run 9's ECO had to put a clkbuf_16 by the cam_pclk0 pin for slew. A clock
-# port whose loads lie more than 300 um away gets that buffer here, 20 um inside its pin.
+# placement), and run 9's ECO had to put a clkbuf_16 by the cam_pclk0 pin for slew. In run 11
+# lane 0's mux lay 150 um from its pin here, so it got no buffer, and then moved 700 um during
+# the tree stage: the port net reached 0.555 ns at ss. Every camera and host clock port gets
+# that buffer here, 20 um inside its pin.
 foreach port {cam_pclk0 cam_pclk1 cam_pclk2 cam_pclk3 apb_clk} {
   set bterm [$block findBTerm $port]
   set net [$bterm getNet]
@@ -559,7 +657,6 @@ foreach port {cam_pclk0 cam_pclk1 cam_pclk2 cam_pclk3 apb_clk} {
   foreach load $loads {
     set reach [expr { max($reach, abs([lindex $load 1] - $pin_x) + abs([lindex $load 2] - $pin_y)) }]
   }
-  if { $reach < 300 * $dbu } continue
   set die [$block getDieArea]
   set x [expr { min(max($pin_x, [$die xMin] + 20 * $dbu), [$die xMax] - 20 * $dbu) }]
   set y [expr { min(max($pin_y, [$die yMin] + 20 * $dbu), [$die yMax] - 20 * $dbu) }]

@@ -79,18 +79,18 @@ proc electrical_misses { report } {
 # CONVERGENCE
 # Each round's own repairs can leave a few new misses on nets that it made, which have no
 # wires while it works (run 8: 25 pins over 0.5 ns and hold at -0.01 ns after three rounds).
-# Rounds go on until one finds the extracted block clean with margin: no pin over 0.45 ns of
+# Rounds go on until one finds the extracted block clean with margin: no pin over 0.43 ns of
 # slew or over its capacitance limit, setup at least 0.05 ns and hold at least 0.02 ns at
 # both corners. That round writes its input as 5_route.odb and changes nothing, as does a
 # round that finds only a setup miss. The last round allowed (ECO_ROUNDS) writes 5_route.odb
 # whatever it finds.
-set_max_transition 0.45 [current_design]
+set_max_transition 0.43 [current_design]
 report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/eco${eco_round}_electrical_limits.rpt
 set_max_transition 0.5 [current_design]
 lassign [electrical_misses $::env(REPORTS_DIR)/eco${eco_round}_electrical_limits.rpt] electrical clock_pins
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
-puts [format "eco: round %d reads %d pins over 0.45 ns or their capacitance limit, setup %.3f ns, hold %.3f ns" \
+puts [format "eco: round %d reads %d pins over 0.43 ns or their capacitance limit, setup %.3f ns, hold %.3f ns" \
   $eco_round $electrical [expr { $setup_slack * 1e9 }] [expr { $hold_slack * 1e9 }]]
 if { [llength $clock_pins] > 0 } {
   puts "eco: [llength $clock_pins] clock tree pins over the limit, left to the tree stage: [lrange $clock_pins 0 9]"
@@ -173,13 +173,13 @@ set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__buf_1 */sky130_fd_sc_hd__buf_2}]
 # 0.72 and 0.78 ns. Barring buffers from it was tried there and made it worse: it still put
 # in load_slew60799, as a dlymetal6s2s_1 delay cell, at 3.3 ns. Its buffering stays, and
 # its new buffers are moved onto the routed wire below.
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 14 -cap_margin 10
 
 # SPLIT NETS
 # The resizer leaves long routed nets whose slew comes from the wire itself, behind drivers
 # that are already large, and it does not touch clock nets. Run 7's sign-off found nets of 440
 # to 990 um with one load at 0.5 to 0.85 ns at ss behind buf_8 to buf_16, routed with up to
-# 1.4 kohm of resistance, and arms of the core tree of 2.1 mm. Each net still over 0.45 ns at
+# 1.4 kohm of resistance, and arms of the core tree of 2.1 mm. Each net still over 0.43 ns at
 # ss, or over its capacitance limit, is split:
 # - a net with one load gets a chain of repeaters evenly along its routed wire, at least two
 #   segments, a signal net a buf_8 each 300 um of wire and a clock net a clkbuf_16 each
@@ -198,8 +198,11 @@ repair_design -slew_margin 10 -cap_margin 10
 # split net are removed: they loaded the wire (up to 20 on one arm), and the router's antenna
 # repair puts back what the shorter wires still need.
 # A threshold of 0.40 ns took in 1,030 nets on run 8's routed block, most of them short nets
-# behind small drivers, so nets are split from 0.45 ns, where the resizer's margin ends.
-set_max_transition 0.45 [current_design]
+# behind small drivers, so nets were split from 0.45 ns, where the resizer's margin ended. In
+# run 11 sign-off's extraction read two signal nets at 0.521 and 0.525 ns that this extraction
+# read under 0.45 ns, up to 17% more; so nets are split from 0.43 ns, and the resizer's margin
+# is 14%.
+set_max_transition 0.43 [current_design]
 set report $::env(REPORTS_DIR)/eco${eco_round}_slew.rpt
 report_check_types -max_slew -max_capacitance -violators > $report
 set_max_transition 0.5 [current_design]
@@ -232,7 +235,7 @@ foreach line [split [read $channel] "\n"] {
   }
 }
 close $channel
-puts "eco: [dict size $split_nets] nets over 0.45 ns of slew or their capacitance limit"
+puts "eco: [dict size $split_nets] nets over 0.43 ns of slew or their capacitance limit"
 
 proc is_diode { inst } {
   return [string match *__diode* [[$inst getMaster] getName]]
