@@ -40,10 +40,56 @@ proc net_loads { net } {
   return $loads
 }
 
+# Free columns of an SRAM row, in um: west of, between and east of its SRAMs
+proc free_columns { row } {
+  set spans [lsort -integer -index 0 $::macro_spans($row)]
+  set columns {}
+  set from [lindex $::core_x 0]
+  foreach span $spans {
+    lappend columns [list [expr { $from / double($::dbu) }] [expr { [lindex $span 0] / double($::dbu) }]]
+    set from [lindex $span 1]
+  }
+  lappend columns [list [expr { $from / double($::dbu) }] [expr { [lindex $::core_x 1] / double($::dbu) }]]
+  return $columns
+}
+
+# Extra wire, in um, for a net with the box x0 x1 y0 y1 (um) that must go round SRAMs: across
+# a row from below to above with no free column in its x range, twice the distance to the
+# nearest one; within a row's band across one of its SRAMs, twice the distance to the nearer
+# edge of the row. The largest over the rows counts.
+proc detour { x0 x1 y0 y1 } {
+  set extra 0.0
+  foreach row $::macro_rows {
+    set bottom [expr { [lindex $row 0] / double($::dbu) }]
+    set top [expr { [lindex $row 1] / double($::dbu) }]
+    if { $y0 < $bottom && $y1 > $top } {
+      set nearest 1e9
+      foreach column [free_columns $row] {
+        lassign $column from to
+        if { $x1 >= $from && $x0 <= $to } {
+          set nearest 0.0
+          break
+        }
+        set nearest [expr { min($nearest, $x1 < $from ? $from - $x1 : $x0 - $to) }]
+      }
+      set extra [expr { max($extra, 2 * $nearest) }]
+    } elseif { $y0 >= $bottom && $y1 <= $top } {
+      foreach span $::macro_spans($row) {
+        set from [expr { [lindex $span 0] / double($::dbu) }]
+        set to [expr { [lindex $span 1] / double($::dbu) }]
+        if { $x0 < $from && $x1 > $to } {
+          set extra [expr { max($extra, 2 * min($y0 - $bottom, $top - $y1)) }]
+        }
+      }
+    }
+  }
+  return $extra
+}
+
 # Estimated capacitance of a net from a driver at the centroid to the sinks, in pF. The wire
 # is the larger of the half perimeter and the usual Steiner estimate for scattered points,
-# times the level's wire factor: the ratio of extracted to estimated wire that run 11 measured
-# on that level's nets (specification, Clock tree).
+# with the detour round SRAMs, times the level's wire factor: the largest ratio of extracted
+# to estimated wire that run 11 showed on that level's nets (specification, Clock tree).
 set ::wire_factor 1.0
 proc group_cap { sinks } {
   set xs [lmap sink $sinks { expr { [lindex $sink 1] / 1000.0 } }]
@@ -52,6 +98,8 @@ proc group_cap { sinks } {
   set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
   set count [llength $sinks]
   set wire [expr { max($width + $height, 0.8 * sqrt($count * max($width, 10.0) * max($height, 10.0))) }]
+  set wire [expr { $wire + [detour [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] \
+    [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]] }]
   set pins 0.0
   foreach sink $sinks {
     set pins [expr { $pins + [lindex $sink 3] }]
@@ -325,7 +373,9 @@ foreach inst [macro_instances sky130_sram_2kbyte_1rw1r_32x512_8 {.}] {
     lappend ::macro_rows [list [$box yMin] [$box yMax]]
   }
   lappend ::macro_edges([list [$box yMin] [$box yMax]]) [$box xMax]
+  lappend ::macro_spans([list [$box yMin] [$box yMax]]) [list [$box xMin] [$box xMax]]
 }
+set ::core_x [list [[$block getCoreArea] xMin] [[$block getCoreArea] xMax]]
 set ::macro_rows [lsort -integer -index 0 $::macro_rows]
 
 # SINKS HELD FOR THE CORE TREE
@@ -373,18 +423,20 @@ proc build_core_clock_tree {} {
   # Caps on each level's estimated net. By the kit's Liberty at ss, clkbuf_16 reaches 0.45 ns
   # of slew at about 0.29 pF and clkinv_16 (falling output) at about 0.41 pF. Run 11's zone
   # nets, capped at 0.30 pF of plain estimate, extracted at up to 0.383 pF and 0.605 ns, and
-  # its arm nets, capped at 0.40 pF, at up to 0.457 pF and 0.502 ns. So the zone and arm caps
-  # are extracted capacitance, reached through the level's wire factor, and a zone never spans
-  # two channels: run 11's zone21 net went round an SRAM on met1 and met2 and reached 0.622 ns
-  # with 0.313 pF (specification, Clock tree).
+  # its arm nets, capped at 0.40 pF, at up to 0.457 pF and 0.502 ns. So the caps of the zones
+  # and of every level above them are extracted capacitance, reached through the level's wire
+  # factor, the largest ratio of extracted to estimated wire on run 11's nets of that level
+  # with the detour round SRAMs estimated: zones 1.36, arms 1.28, spines 1.06, taps 1.37. A
+  # zone never spans two channels: run 11's zone21 net went round an SRAM on met1 and met2 and
+  # reached 0.622 ns with 0.313 pF (specification, Clock tree).
   set buffer_cap   0.24   ;# distribution
   set zone_cap     0.27   ;# extracted, with zone_factor
   set zone_factor  1.35
-  set arm_cap      0.40   ;# extracted, with arm_factor
-  set arm_factor   1.2
+  set arm_cap      0.40   ;# extracted, with arm_factor, and for spines after wire sharing
+  set arm_factor   1.3
   set spine_cap    0.45
   set tap_cap      0.30
-  set tap_factor   1.3    ;# for the tap nets once the taps stand on the trunk
+  set tap_factor   1.4    ;# for the tap nets once the taps stand on the trunk
   # Run 11's trunk, 1,281 um of straight met3, extracted at 0.281 pF against 0.40 pF estimated:
   # its wire at 0.58 times the estimate.
   set pin_cap      0.40   ;# the pin inverter's trunk, extracted, with trunk_factor
