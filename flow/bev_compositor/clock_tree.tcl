@@ -318,6 +318,33 @@ proc share_wire { level cap factor lower_cap lower_factor } {
   }
 }
 
+# A clkbuf_16 repeater for a tap or spine whose net is still over its cap once the wire is
+# shared, halfway between the cell and its loads' centroid and out of any SRAM; it takes all
+# the cell's loads. In attempt V4 on run 11's placement, a tap on the trunk drove one spine
+# 1,214 um north across two SRAM rows, 0.539 pF estimated with the detour.
+proc add_repeater { inst } {
+  set block [ord::get_db_block]
+  set output [$inst findITerm [output_term $inst]]
+  set loads [net_loads [$output getNet]]
+  lassign [$inst getLocation] x0 y0
+  lassign [centroid [lmap iterm $loads { sink_of $iterm }]] x1 y1
+  set x [expr { ($x0 + $x1) / 2 }]
+  set y [expr { ($y0 + $y1) / 2 }]
+  foreach row $::macro_rows {
+    if { $y <= [lindex $row 0] || $y >= [lindex $row 1] } continue
+    foreach span $::macro_spans($row) {
+      lassign $span from to
+      if { $x > $from && $x < $to } {
+        set x [expr { $x - $from < $to - $x ? $from - round(5 * $::dbu) : $to + round(5 * $::dbu) }]
+      }
+    }
+  }
+  set name core_clk_repeater[llength $::clock_levels(repeater)]
+  clock_cell repeater sky130_fd_sc_hd__clkbuf_16 $name $x $y $loads
+  [[$block findInst $name] findITerm A] connect [$output getNet]
+  return $name
+}
+
 proc sta_pin { inst term } {
   return [get_pins "[$inst getName]/$term"]
 }
@@ -562,6 +589,16 @@ proc build_core_clock_tree {} {
   # wire sharing, top-down; zones stay in their channels
   share_wire tap 0.40 $tap_factor 0.40 $arm_factor
   share_wire spine 0.40 $arm_factor 0.40 $arm_factor
+  set ::clock_levels(repeater) {}
+  foreach {level factor} [list tap $tap_factor spine $arm_factor] {
+    foreach name $::clock_levels($level) {
+      set inst [$block findInst $name]
+      if { [driven_cap $inst $factor] <= 0.40 } continue
+      set repeater [add_repeater $inst]
+      puts [format "clock_tree: %s net over its cap, a repeater: %.3f and %.3f pF estimated" $name \
+        [driven_cap $inst $factor] [driven_cap [$block findInst $repeater] $factor]]
+    }
+  }
   set taps [lmap name $::clock_levels(tap) { sink_of [[$block findInst $name] findITerm A] }]
   set pin_cell [clock_cell pin $inverter_master core_clk_pin $edge_x $pin_y [lmap tap $taps { lindex $tap 0 }]]
   [lindex $pin_cell 0] connect $pin_net
@@ -593,7 +630,7 @@ proc build_core_clock_tree {} {
   # Tree cells below the pin inverter, with their parents and the sink pins of each leaf
   set ::tree_parent [dict create]
   set ::leaf_sinks [dict create]
-  foreach level [concat tap $upper_levels leaf] {
+  foreach level [concat tap repeater $upper_levels leaf] {
     foreach name $::clock_levels($level) {
       set inst [$block findInst $name]
       set driver [[[$inst findITerm [input_term $inst]] getNet] getFirstOutput]
