@@ -10,9 +10,14 @@ its registers, an SRAM clock pin and a port register through the tree (rows 16 t
 tree of release 1.1 was reviewed once more from the requirements and its new Clock tree
 section alone, working the latest sink, a cloned gate with its registers and its enable
 path, an SRAM clock pin, a core_clk port register, the test muxes in shift mode, and hold
-between a near and a far subtree at ff (rows 28 to 40). Each row gives the failing case as
-it was shown, its severity, the fix now in the specification, and the test or run that
-covers it as of release 1.1, whose run 11 is the whole run from a clean checkout. A run
+between a near and a far subtree at ff (rows 28 to 40). The rules added after run 11 (wire
+factors and the detour estimate, zones within one channel, wire sharing and repeaters, SRAM
+pins early, a buffer at every camera clock port, camera and shift-path nets mended in
+passes) were reviewed once more from the requirements and the Clock tree section alone,
+with the same cases and a lone far cluster, a zone in a narrow channel and a camera port
+(rows 41 to 51). Each row gives the failing case as it was shown, its severity, the fix now
+in the specification, and the test or run that covers it as of release 1.1, whose runs 11
+and 12 are whole runs from a clean checkout. A run
 named ``test=NAME`` is a run of the top-level testbench.
 
 .. list-table::
@@ -380,6 +385,91 @@ named ``test=NAME`` is a run of the top-level testbench.
      - Reading of the specification
    * - 40
      - Smaller defects of wording and numbering in the section.
+     - low
+     - Corrected.
+     - Reading of the specification
+   * - 41
+     - The chain of seven cells cannot meet 3.5 ns: with every net at its new cap the
+       Budget's own figures give about 3.69 ns, and the zone and distribution stages take
+       about 1.2 ns as clkbuf_16.
+     - high
+     - No fix in release 1.1. Inverters at the zone and distribution levels (attempt D of
+       run 11) reached 3.555 ns but multiplied the levels above them, and the tree without
+       a zone level (attempts N1 to N3 of run 12) left tap nets twice their cap. The best
+       legal tree stays in ``signoff/pending`` (``clock_report``) with its figures.
+     - Own clock report on run 12 (4.234 ns at ss on the final block)
+   * - 42
+     - Skew is balanced on placement estimates, which routing does not keep (run 11: 0.299
+       ns at the tree stage, 0.905 ns extracted), and the ECO may not touch the clock.
+     - high
+     - No fix in release 1.1. The wire factors bound the slew, not the arrival. Balancing
+       on the extracted clock nets would need the tree routed first, or a clock ECO, which
+       the release's rules forbid.
+     - Own clock report on run 12 (1.084 ns at ss, 0.402 ns at ff, on the final block)
+   * - 43
+     - The spine level has two caps: 0.45 pF with factor 1 for its groups, and 0.40 pF with
+       factor 1.3 after sharing.
+     - medium
+     - Every spine net is held to 0.40 pF with factor 1.3 after sharing, by pulling its arms
+       or by a repeater; the grouping cap only forms the groups. The zone factor is 1.35,
+       against a measured 1.36 (0.7% of the zone cap).
+     - Run 12's tree-stage log and extracted slews (every spine net at most 0.395 pF after sharing; one spine net, routed 600 um
+       round the east column, extracted at 0.414 pF and 0.553 ns at its far pin)
+   * - 44
+     - A cap does not bound slew on met1 or met2: run 11's zone21 net routed 1,551 um on met1
+       and met2 although its global route lay on met3 and met4.
+     - high
+     - The flow's detailed router may leave the guides' layers, and no per-net layer range
+       exists in it. A zone now stays within one channel, which removes the detour that
+       zone21 took. Clock nets with met1 or met2 wire are counted on run 12's routed block.
+     - Run 12 record (3 of 6 spine nets, 2 of 11 arm nets, 1 of 5 tap nets and 3 of 42 zone nets carry
+       over 100 um of met1 and met2)
+   * - 45
+     - The channel rule stops at the zones: a distribution net can cross an SRAM row, and a
+       centroid can fall on an SRAM.
+     - medium
+     - Distribution groups of 500 um or less are split by channel, and their nets reach at
+       most about 600 um at 0.24 pF; the detour estimate counts a crossing. A cell whose
+       centroid falls on an SRAM is moved off by legalization; the repeater is placed off
+       SRAMs by rule.
+     - Extracted slews on run 12 (no distribution pin over 0.45 ns on the routed block before the ECO)
+   * - 46
+     - The enable misses into cloned gates were not tied to a pin or a mode.
+     - low
+     - The specification now names the GATE pins and the flow's SDC with scan enable free;
+       sign-off's ``func`` SDC passes every such path.
+     - Sign-off ``slack`` on run 12
+   * - 47
+     - The SRAM offset counts against the tree's latest sink, so an SRAM leaf that is the
+       latest branch would pad every other branch 0.2 ns late.
+     - medium
+     - Written in the specification. On run 12 the SRAM clock pins are the earliest sinks.
+     - Own clock report on run 12 (the earliest core_clk sink is an SRAM clock pin, 3.154 ns against 4.235 ns latest,
+       extracted before the ECO)
+   * - 48
+     - The port buffer on every camera clock moves the capture clock later, against the
+       hold side of the camera window.
+     - medium
+     - The buffer stays, since a mux that moves after the port check left a port net at
+       0.555 ns in run 11. The lane report and sign-off's port timing judge the window.
+     - Own lane report and sign-off ``slack`` on run 12 (lane 3 spreads 1.317 ns at ss, a miss; lanes 0 to 2 at most 0.265 ns)
+   * - 49
+     - Camera and test-path nets are mended on the estimate that read 0.246 ns where
+       extraction read 0.501 ns, and a single-load net cannot be twinned.
+     - high
+     - Every driver on the shift path is clkbuf_16 whatever its estimate, and twins go to
+       the centroid of their loads, in passes. A single-load camera or test net over the
+       threshold is left as it is, without a log line.
+     - Sign-off ``electrical`` on run 12 (camera and shift-path nets under 0.5 ns; lane 0's mux output at 0.490 ns)
+   * - 50
+     - The port buffer, the lone-register leaves and the twins change a lane's arrivals
+       after the tree builder balanced it, and nothing rebalances.
+     - medium
+     - Skew per PCLK domain and the lane spread are read on the final block at ss and ff by
+       the own clock report and lane report.
+     - Own checks on run 12 (PCLK skew at most 0.406 ns at ss; lane 3 misses its spread)
+   * - 51
+     - Smaller disagreements of figures in the section.
      - low
      - Corrected.
      - Reading of the specification

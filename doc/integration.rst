@@ -6,7 +6,7 @@ block is one flat hard macro on sky130hd with nine SRAMs inside. The interface n
 (Interface of bev_compositor) gives its behaviour, and the specification gives its
 floorplan and clocking.
 
-Figures below come from run 11, the whole run from a clean checkout on the frozen RTL at
+Figures below come from run 12, the whole run from a clean checkout on the frozen RTL at
 the outline of 2,375 x 3,800 um, and from ``make handoff`` on its routed database in the
 same checkout, unless they name another run. What is signed off and what is not says
 which checks the block passes.
@@ -101,7 +101,7 @@ least half of that uncertainty for the clock. It lies well above the error that 
 format itself brings, which is the interpolation of the output tables between seven
 loads.
 
-Results on run 11's views (the bad inputs were run on run 4's views):
+Results on run 12's views (the bad inputs were run on run 4's views):
 
 .. list-table::
    :header-rows: 1
@@ -153,7 +153,7 @@ The block synchronizes every crossing itself.
 
 The timing views give each clock's latency from its pin to the block's registers as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. These are the values in the
-``func`` views of run 11 (rising edge, without the derates, see SRAM view and derates):
+``func`` views of run 12 (rising edge, without the derates, see SRAM view and derates):
 
 .. list-table::
    :header-rows: 1
@@ -162,31 +162,33 @@ The timing views give each clock's latency from its pin to the block's registers
      - ss_100C_1v60 (ns)
      - ff_n40C_1v95 (ns)
    * - ``core_clk``
-     - 2.747 to 3.602
-     - 1.065 to 1.357
+     - 2.726 to 3.757
+     - 1.029 to 1.412
    * - ``cam_pclk0``
-     - 1.315 to 1.700
-     - 0.494 to 0.633
+     - 2.114 to 2.500
+     - 0.776 to 0.920
    * - ``cam_pclk1``
-     - 1.450 to 1.570
-     - 0.536 to 0.586
+     - 1.553 to 1.765
+     - 0.575 to 0.661
    * - ``cam_pclk2``
-     - 1.245 to 1.485
-     - 0.457 to 0.554
+     - 1.529 to 1.780
+     - 0.565 to 0.667
    * - ``cam_pclk3``
-     - 1.735 to 2.128
-     - 0.641 to 0.790
+     - 1.782 to 2.019
+     - 0.658 to 0.756
    * - ``apb_clk``
-     - 1.003 to 1.026
-     - 0.374 to 0.385
+     - 1.230 to 1.252
+     - 0.460 to 0.470
 
-Run 9's views gave ``core_clk`` 2.396 to 5.481 ns at ss and 0.899 to 2.044 ns at ff, with
-the ECO's clock repeaters on the core tree; release 1.1's ECO leaves the tree alone. The
-views' latest core_clk figure at ss (3.602 ns) lies under the project's clock report
-(4.051 ns), because the report keeps the mode SDC's 5% derate and the SDC's driving cell
-at the pin, and the views carry neither.
+Run 11's views gave ``core_clk`` 2.747 to 3.602 ns at ss and 1.065 to 1.357 ns at ff, and
+run 9's 2.396 to 5.481 and 0.899 to 2.044 ns, with the ECO's clock repeaters on the core
+tree; release 1.1's ECO leaves the tree alone. Every camera and host clock now has a buffer
+by its pin, which moves lanes 0 to 2 and ``apb_clk`` later than in run 11 (lane 3 had one). The views'
+latest core_clk figure at ss (3.757 ns) lies under the project's clock report (4.234 ns),
+because the report keeps the mode SDC's 5% derate and the SDC's driving cell at the pin,
+and the views carry neither.
 
-In ``shift`` the views give ``core_clk`` 2.267 to 3.612 ns at ss and 0.857 to 1.370 ns at
+In ``shift`` the views give ``core_clk`` 2.311 to 4.166 ns at ss and 0.867 to 1.554 ns at
 ff.
 
 What the chip's tree must allow for:
@@ -195,7 +197,7 @@ What the chip's tree must allow for:
   arrival of ``core_clk`` at the block's registers, not from its pin. The chip must
   therefore bring ``core_clk`` to the block pin earlier than to the frame-store writer's
   registers by the block's insertion delay, or balance the two with the views' latency. Run
-  11's core tree is over the specification's 3.5 ns insertion target at ss, and the views'
+  12's core tree is over the specification's 3.5 ns insertion target at ss, and the views'
   figures are the ones to balance to.
 - ``cam_pclkN``: the camera budgets count from the PCLK pin, so the lane tree is part of
   the capture window and nothing needs balancing inside the chip. Data and PCLK must keep
@@ -270,8 +272,9 @@ The camera inputs are captured on the lane's own PCLK by flops placed next to th
 Data and syncs must be valid at the block pins from 2.2 ns before to 1.2 ns after the
 rising PCLK edge, which leaves the board and the pad ring the rest of the period. The lane
 report gives the window that the block itself uses, per lane, at ss and ff. The report of
-run 11's hand-off gives a spread of at most 0.267 ns at ss (lane 0) and 0.021 ns at ff,
-against 0.8 ns.
+run 12's hand-off gives a spread of 1.317 ns at ss on lane 3, over the 0.8 ns target (one
+input took a second 1.16 ns hold cell), at most 0.265 ns at ss on lanes 0 to 2, and at most
+0.389 ns at ff; run 11's gave at most 0.267 ns at ss.
 
 Resets
 ------
@@ -365,8 +368,8 @@ The OpenSTA in this OpenROAD (26Q2) leaves ``set_timing_derate`` out of
 ``write_timing_model``, so the timing views carry neither the 5% nor the SRAM's 10%. The
 view check shows it: the views agree with the routed block timed without derates to 1.5
 ps, while the block's own slack with the derates is lower at the five checked ports by up
-to 0.465 ns at ss (``out_ready`` setup) and 0.162 ns at ff in run 11 (0.396 and 0.138 ns in
-run 9). Until the
+to 0.458 ns at ss and 0.160 ns at ff in run 12 (run 11: 0.465 and 0.162 ns; run 9: 0.396
+and 0.138 ns). Until the
 views carry the derates, the chip must time the block's ports flat, from the netlist and
 SPEF with the block's derates, or take the check's figures as margin.
 
@@ -374,23 +377,20 @@ What is signed off and what is not
 ----------------------------------
 
 The block is signed off only when the whole run gives SIGNOFF PASS and every own check of
-the project passes. It is not signed off: run 11's whole sign-off run, from a clean
-checkout, gave SIGNOFF FAIL. Its ``electrical`` check finds 98 pins over the SDC's 0.5 ns
-slew limit at ss in both modes: 57 on core tree zone nets and their antenna diodes (up to
-0.622 ns), 2 on a core tree arm net (0.502 ns), 15 on the ``cam_pclk0`` port net (0.555 ns;
-lane 0 has no port buffer), 8 on the net of a twin that the tree stage put on lane 3's tree
-(0.555 ns), 12 behind a repeater on the shift-mode core_clk net to the test muxes (0.501
-ns), and 4 on two signal nets (0.525 and 0.521 ns) that the ECO's own extraction read under
-0.45 ns, and its ``slack`` check the alpha SRAM's half-cycle read into
-``u_alpha_store.reg_rdata[14]`` 0.018 ns short of setup in ``func`` at ss. The other 26
-checks that ran pass (hold at ff by +0.113 ns, DRC, LVS, antennas, IR drop, clocks,
-structure, equivalence, crossings), and the project's own clock report finds 4.051 and 0.898
-ns of core_clk insertion and skew at ss against the specification's 3.5 and 0.7 ns
-(``signoff/pending``). Release 1.0 (run 9) passed the sign-off command but failed the same
-clock report, with 5.857 and 3.239 ns. Not signed off by any check: metal density (no fill
+the project passes. It is not signed off: run 12's whole sign-off run, from a clean
+checkout, gave SIGNOFF FAIL. Its ``electrical`` check finds two pins over the SDC's 0.5 ns
+slew limit at ss in both modes: ``core_clk_arm9/A`` at 0.553 ns, at the far end of a core
+tree spine net that global routing took round the east column, and the ``irq`` output port
+at 0.501 ns with the load that the limits set. The other 27 checks that ran pass (setup at
+ss by +0.080 ns, hold at ff by +0.103 ns, DRC, LVS, antennas, IR drop, clocks, structure,
+equivalence, crossings). Two own checks fail (``signoff/pending``): the clock report finds
+4.234 and 1.084 ns of core_clk insertion and skew at ss against the specification's 3.5 and
+0.7 ns, and the lane report finds lane 3's capture spread at 1.317 ns at ss against 0.8 ns.
+Run 11 failed ``electrical`` on 98 pins and ``slack`` by 0.018 ns. Release 1.0 (run 9)
+passed the sign-off command but failed the clock report, with 5.857 and 3.239 ns. Not signed off by any check: metal density (no fill
 is drawn, and sign-off's DRC does not check density), the SRAM's own timing and power, which
 exist only as the typical view (SRAM view and derates), current density in the grid, and the
-derates in the timing views. The views above are written from run 11's database and pass
+derates in the timing views. The views above are written from run 12's database and pass
 their own checks. The hand-off's own extraction sets the kit's typical cut resistances, as
 sign-off's does.
 

@@ -405,15 +405,67 @@ target by 0.07 ns.
 On run 11's routed block, extracted by OpenRCX at ss before the ECO, that sink reads 3.965
 ns against 3.833 ns at the tree stage, and the whole tree 4.058 ns of insertion and 0.905 ns
 of skew against 3.928 and 0.299 ns (``scripts/clock_report.tcl``; at ff 1.532 and 0.307 ns).
-The nets do not keep their estimates. The trunk, a straight route along S23, extracts at
-0.73 of its estimate (0.281 against 0.386 pF). A tap net that runs north or south across
-SRAM rows extracts at up to 1.56 times (0.350 against 0.224 pF), and the zone nets at 1.14
-times the flow's estimate (0.392 against 0.344 pF), where clkbuf_16 reaches 0.62 ns of slew:
-on that extraction 54 input pins of the core tree are over the 0.5 ns limit at ss, all on
-zone nets and the antenna diodes on them, and the worst arm net reaches 0.503 ns at a diode.
-Sign-off finds 59 such pins on the final block (57 on zone nets, 2 on an arm net). Balancing
+The nets do not keep their estimates. Against the flow's estimate, the trunk, a straight
+route along S23, extracts at 0.73 (0.281 against 0.386 pF), a tap net that runs north or
+south across SRAM rows at up to 1.56 times (0.350 against 0.224 pF), and the zone net on
+the path above at 1.14 times (0.392 against 0.344 pF). On that extraction 54 input pins of
+the core tree are over the 0.5 ns limit at ss, on zone nets, the antenna diodes on them and
+one diode of an arm net (0.503 ns), and the worst zone pin reaches 0.62 ns. Sign-off finds
+59 such pins on the final block (57 on zone nets, 2 on an arm net). Balancing
 on placement estimates therefore does not hold on the routed block, and a tree whose nets
 meet the limit after routing needs caps set against these ratios, not against the estimate.
+
+On run 12's routed block, with the tree of release 1.1 below, extracted in the same way,
+the tree reads 4.235 ns of insertion and 1.081 ns of skew at ss against 3.968 and 0.425 ns
+at the tree stage (at ff 1.596 and 0.400 ns). The latest sink,
+``u_unit0.u_homography.g_result[3].entry_u[10]``, reads 4.235 ns against 3.921 ns, and one
+net takes the gap. Global routing took ``core_clk_spine2_net`` 600 um east round the busy
+east column and back, partly on met2, although the clock nets' layer range is met3 to met4:
+1,672 um of wire for 945 um of half perimeter, 0.414 pF against 0.275 pF on the flow's
+estimate. Its stage took 0.570 ns against 0.415 ns, and the arm below its far end, with
+0.550 ns of input slew, 0.599 ns against 0.356 ns. That pin is the one core tree pin over
+the slew limit on this extraction, and the branch carries a 0.62 ns balancing cell laid in
+for its estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage to the latest sink, run 12
+     - Tree stage (ns)
+     - Extracted (ns)
+   * - port to pin inverter input
+     - 0.195
+     - 0.184
+   * - pin inverter, trunk
+     - 0.394
+     - 0.298
+   * - tap
+     - 0.468
+     - 0.407
+   * - spine (``core_clk_spine2``)
+     - 0.415
+     - 0.570
+   * - arm (``core_clk_arm9``)
+     - 0.356
+     - 0.599
+   * - balancing cell (clkdlybuf4s25_2)
+     - 0.610
+     - 0.619
+   * - zone
+     - 0.392
+     - 0.414
+   * - distribution
+     - 0.464
+     - 0.481
+   * - balancing cell (clkbuf_2)
+     - 0.282
+     - 0.302
+   * - leaf: a clone of the gate
+     - 0.345
+     - 0.361
+   * - total
+     - 3.921
+     - 4.235
 
 Structure
 ~~~~~~~~~
@@ -430,62 +482,93 @@ inverters, so that each sink sees the pin's own edge:
    * - Level
      - Cell
      - Groups
-     - Net cap (estimate)
-     - Run 11
+     - Net cap (wire factor)
+     - Run 11 (release 1.0 caps)
+     - Run 12
    * - pin
      - clkinv_16, 20 um inside the pin
      - drives the taps over a trunk east along S23
-     - 0.40 pF: the trunk ends where its net reaches it, and a tap east of that end moves
-       west to it
-     - 3 taps, trunk to 1,309 um, 0.400 pF
+     - 0.40 pF (0.75): the trunk ends where its net reaches it, and a tap east of that end
+       moves west to it
+     - 3 taps, trunk to 1,309 um, 0.400 pF (factor 1)
+     - 5 taps, trunk to 1,232 um, 0.400 pF
    * - tap
      - clkinv_16, on the trunk at its spines' x
-     - k-means of the spines
-     - 0.30 pF
+     - k-means of the spines; then wire sharing with the spines
+     - 0.30 pF (1) for the groups; 0.40 pF (1.4) once on the trunk
      - 3 cells, up to 0.377 pF once on the trunk
+     - 5 cells, up to 0.696 pF once on the trunk, 0.395 pF after sharing, and one
+       repeater (0.259 and 0.289 pF)
    * - spine
      - clkinv_16
-     - k-means of the arms
-     - 0.45 pF
+     - k-means of the arms; then wire sharing with the arms
+     - 0.45 pF (1) for the groups; 0.40 pF (1.3) after sharing
      - 4 cells, up to 0.300 pF
+     - 6 cells, up to 0.395 pF after sharing
    * - arm
      - clkinv_16
      - k-means of the zones
-     - 0.40 pF
-     - 7 cells, up to 0.383 pF
+     - 0.40 pF (1.3)
+     - 7 cells, up to 0.383 pF (0.40 pF, factor 1)
+     - 11 cells, up to 0.360 pF
    * - zone
      - clkbuf_16
-     - bisection of the distribution buffers
-     - 0.30 pF
-     - 31 cells, up to 0.299 pF
+     - bisection of the distribution buffers within one channel
+     - 0.27 pF (1.35)
+     - 31 cells, up to 0.299 pF (0.30 pF, factor 1)
+     - 42 cells, up to 0.270 pF
    * - distribution
      - clkbuf_16
      - bisection of the leaves
-     - 0.24 pF
+     - 0.24 pF (1)
+     - 174 cells, up to 0.229 pF
      - 174 cells, up to 0.229 pF
    * - leaf
      - the clock gate (sdlclkp) or a clone of it; clkbuf_8 for ungated registers and SRAM
        clock pins
      - bisection of the registers, split by channel below 500 um
-     - 0.04 pF and 100 um each way
+     - 0.04 pF (1) and 100 um each way
+     - 2,708 leaves
      - 2,708 leaves
 
 Each cell stands at the centroid of its group. Groups are made until the group's estimated
-net (its pins and the larger of the half perimeter and the usual Steiner estimate, at
-0.215 fF/um, the flow's placement figure for met3) fits the level's cap. The caps on the inverter levels keep their slew under 0.45 ns at ss by
-Liberty. The zone cap does not: the flow's own estimate of a zone net comes out up to 15%
-over the script's (0.344 pF against 0.299 pF on run 11), where clkbuf_16 reaches 0.52 ns.
-Lower caps on the zones (0.25 pF), or on the arms and spines (0.36 pF), made more cells on
-every level above them, up to eight taps and 0.73 pF on the trunk, and twins of the
-heaviest zone nets took the arm nets to 0.53 pF (run 11, tree attempts); so the zone cap
-stays 0.30 pF and the zone nets' slew is judged on the extracted block.
-Run 9's extracted clock nets carry 0.14 to 0.20 fF/um at ss (median 0.19), so the routed
-nets come out lighter than the estimate. Bisection cuts at the median of the longer side.
-Groups of 500 um or less are first split by channel (the band between two SRAM rows, the
-inside of a row, or the east column), since a short net across an SRAM row finds no free
-track at the macro's edge (run 6). K-means serves the upper levels, where a bisection by
-count pairs cells that lie far apart; it takes the smallest number of groups whose nets all
-fit, seeded with the farthest points.
+net fits the level's cap. The estimate is the net's pins and its wire at 0.215 fF/um (the
+flow's placement figure for met3), times the level's wire factor. The wire is the larger of
+the half perimeter and the usual Steiner estimate, plus the detour round SRAMs: a net that
+crosses an SRAM row from below to above with no free column in its span goes to the nearest
+free column and back, and a net inside a row's band across one of its SRAMs goes round the
+nearer end of the row. A level's factor is the largest ratio of extracted to estimated wire
+on that level's nets of run 11 (zones 1.36, arms 1.28, spines 1.06, taps 1.37, with the
+detour; taps 1.66 and spines 1.35 without it), so that a cap stands for the extracted net
+and each clock pin meets the slew limit by construction. Release 1.0's caps had no factor
+and no detour, and run 11's zone nets, capped at 0.30 pF, extracted at up to 0.383 pF, where
+clkbuf_16 reached 0.60 ns, and its arm nets, capped at 0.40 pF, at up to 0.457 pF and
+0.50 ns. The zone cap is now 0.27 pF with a factor of 1.35, and the arm cap 0.40 pF with
+1.3. The trunk, one straight met3 route, extracted at 0.58 of its estimated wire, so it
+takes 0.75. Run 11 tried lower caps without factors on the zones (0.25 pF) and on the arms
+and spines (0.36 pF); they made more cells on every level above, up to eight taps and
+0.73 pF on a trunk that had no factor (run 11, tree attempts).
+
+Bisection cuts at the median of the longer side. Groups of 500 um or less are first split
+by channel (the band between two SRAM rows, each gap of a row west of, between or east of
+its SRAMs, or the east column), since a short net across an SRAM row finds no free track
+at the macro's edge (run 6). A zone never spans two channels, whatever its size: run 11's
+zone21 net joined the top band, the west gap of lane 0's row and the band below it round
+an SRAM, routed on 1,039 um of met1 and 512 um of met2, and reached 0.622 ns with 0.313 pF. K-means serves the upper levels, where a bisection by count pairs cells that lie far apart;
+it takes the smallest number of groups whose nets all fit, seeded with the farthest points.
+
+Once the taps stand on the trunk, the wire is shared down the tree. A tap whose net is over
+0.40 pF (factor 1.4) pulls its farthest spine toward itself, 25 um at a time, as long as
+the spine's own net stays within 0.40 pF (factor 1.3); then its next farthest. The spines
+do the same with their arms. A lone cluster far from the trunk hangs below a chain of cells
+with one load each, and without sharing all of them stood at the cluster, so the whole
+distance fell on the tap net: 1,963 um up the west gap of lane 0's row to one zone, 0.460 pF
+estimated (attempt V1 on run 11's placement). Zones do not move, so that they stay in their
+channels. A tap or spine whose net is still over its cap gets a clkbuf_16 repeater halfway
+between it and its loads' centroid, moved out of any SRAM, which takes all its loads: in
+attempt V4 a tap drove one spine 1,214 um north across two SRAM rows, 0.539 pF on the
+detour estimate, and the spine could come no closer without going over its own cap. The
+repeater keeps the inversion count, and balancing sees it as part of its branch.
 
 A clock gate whose registers spread over more than one leaf is cloned: each clone is an
 sdlclkp of the same size with the same enable, test enable and clock, stands at its own
@@ -515,18 +598,27 @@ each size, because a new cell or a swap drops the estimated wire of the nets tha
 touches until the next full estimate, and what a level leaves is taken by the level below.
 Balancing runs at ss only; skew at ff is read, not balanced.
 
-On run 11 balancing put in 1,206 delay cells: 1 in front of an arm, 20 of zones, 98 of
-distribution buffers and 1,087 of leaves. The tree stage reads 3.928 ns of insertion and
-0.299 ns of skew at ss, and 1.625 and 0.160 ns at ff (``scripts/clock_report.tcl`` on
-placement estimates).
+On run 12 balancing put in 1,266 delay cells: 3 in front of taps, 2 of arms, 20 of zones,
+53 of distribution buffers and 1,188 of leaves. The tree stage reads 3.968 ns of insertion
+and 0.425 ns of skew at ss, and 1.648 and 0.255 ns at ff (``scripts/clock_report.tcl`` on
+placement estimates; run 11: 3.928 and 0.299 ns, 1.625 and 0.160 ns). The repeater's branch
+is the latest at the tree stage: V4, the same tree without it, read 3.738 and 0.474 ns.
 
-Balancing treats an SRAM clock pin like a register. The alpha SRAM's leaf took two delay
-cells (0.92 ns at ss), which move its falling launch edge late on the half-cycle read
-path, and run 11's sign-off finds that read 0.018 ns short of setup at ss (``func``,
-``u_alpha_store.reg_rdata[14]``). Enable paths into cloned gates miss setup by up to 0.34 ns
-with the flow's SDC (scan enable free), since a gate is clocked one leaf stage ahead of its
-registers and its enable reaches every clone of its gate (up to 63 cells for one gate); sign-off's
-mode SDCs do not show them.
+Balancing counts a leaf that clocks an SRAM 0.2 ns later than it is, so that SRAM clock
+pins come about 0.2 ns early, within the 0.7 ns skew target, which counts them. In run 11,
+where they were treated like registers, the alpha SRAM's branch took two delay cells (0.92 ns
+at ss), which moved its falling launch edge late on the half-cycle read path, and sign-off
+found that read 0.018 ns short of setup at ss (``func``, ``u_alpha_store.reg_rdata[14]``),
+while every path into an SRAM had at least 4.3 ns of setup slack (run 11, ss, extracted).
+The offset counts against the tree's latest sink, so if an SRAM leaf were the latest
+branch, balancing would pad every other branch 0.2 ns past the latest real sink.
+
+A gate is clocked one leaf stage ahead of its registers, and its enable reaches every clone
+of its gate (up to 63 cells for one gate). With the flow's SDC, which leaves scan enable
+free, enable paths into the GATE pins of cloned gates miss setup by up to 0.34 ns (run 11);
+with sign-off's ``func`` SDC, which holds scan enable low, every such path meets setup, so
+the misses lie on paths that only a free scan enable opens. Which paths those are was not
+traced.
 
 Camera and host trees
 ~~~~~~~~~~~~~~~~~~~~~
@@ -536,15 +628,24 @@ to its lane, so its insertion stays under 3.0 ns. Its leaves take at most 20 sin
 leaves of 31 sinks reached 0.17 ns of clock slew at tt on lane 1 (run 6). The tree builder
 hangs a register that stands apart from the rest of its clock straight on an upper net of
 the tree (the vsync capture flops of lanes 0 and 3 in run 6), so after the tree is built
-each such register gets a clkbuf_4 leaf of its own beside it, and a camera or host tree net
-whose estimated slew is over 0.38 ns at ss gets its driver made clkbuf_16, or a twin beside
-it. The placer puts each lane's clock mux by its lane (lane 3's about 625 um from its pin),
-so a clock port whose loads lie more than 300 um away gets a clkbuf_16 20 um inside its
-pin; on lane 3 it adds about 0.37 ns to the insertion.
+each such register gets a clkbuf_4 leaf of its own beside it. A camera or host tree net
+whose estimated slew is over 0.35 ns at ss gets its driver made clkbuf_16, or, if it is
+one, a twin at the centroid of the farther half of its loads; passes repeat on the new
+estimate until no net is over. In run 11 one pass at 0.38 ns put a twin beside its driver
+with loads on both sides of lane 3's SRAM row, and that net extracted at 0.555 ns. The
+placer puts each lane's clock mux by its lane (lane 3's about 625 um from its pin), and the
+tree stage can move it: lane 0's mux lay 150 um from its pin when the ports were checked
+in run 11, and 700 um away after the tree stage, with 0.555 ns on the port net. So every
+camera and host clock port gets a clkbuf_16 20 um inside its pin; on lane 3 it adds about
+0.37 ns to the insertion.
 
 The test muxes at the roots of the camera and host trees stand by their lanes and the host
 logic, not beside the core_clk pin. In shift mode core_clk reaches them from the pin's
-clkbuf_8 through the repeaters that the tree builder's long-wire repair puts on that net.
+test buffer through the repeaters that the tree builder's long-wire repair puts on that
+net, and every driver on that path is then made clkbuf_16: the estimate misses the detours
+round the SRAMs: a buf_12 there drove 609 um to lane 3's mux at 0.501 ns extracted in run
+11, and the same net reads 0.246 ns on the estimate (attempt V3, on run 11's placement). Those nets are then held to 0.35 ns like the camera
+trees.
 
 Scan stitching puts a lockup latch (dlxtn, transparent while the launching clock is low)
 between the two flops that it joins wherever a chain passes from one functional clock tree
@@ -556,12 +657,66 @@ to 0.32 ns in run 4.
 Hold
 ~~~~
 
-Hold buffers by class (``scripts/hold_buffers.tcl``), run 11 against run 9: 1,151 at the
-tree stage (scan data 482, functional data 374, inside paths 207, mixed 88) against 3,286
-(1,422, 1,124, 185 and 555), and 1,507 after global routing against 3,998. The routed block after the ECO has 1,509 (714, 440, 246 and 109) against run 9's 5,154 (2,382, 1,459, 550 and 763). The
-extracted block before the ECO read +0.077 ns of hold at ff against +0.080 ns in run 9, with
-the same 0.15 ns margin at the tree stage and at global routing; a lower margin would leave
-more misses for the ECO to repair on the routed block, so it stays at 0.15 ns.
+Hold buffers by class (``scripts/hold_buffers.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - scan data
+     - functional data
+     - inside paths
+     - mixed
+     - total
+   * - run 9, tree stage
+     - 1,422
+     - 1,124
+     - 185
+     - 555
+     - 3,286
+   * - run 9, final
+     - 2,382
+     - 1,459
+     - 550
+     - 763
+     - 5,154
+   * - run 11, tree stage
+     - 482
+     - 374
+     - 207
+     - 88
+     - 1,151
+   * - run 11, final
+     - 714
+     - 440
+     - 246
+     - 109
+     - 1,509
+   * - run 12, tree stage
+     - 404
+     - 305
+     - 167
+     - 61
+     - 937
+   * - run 12, after global routing
+     - 598
+     - 341
+     - 183
+     - 67
+     - 1,189
+   * - run 12, final
+     - 599
+     - 341
+     - 183
+     - 67
+     - 1,190
+
+The extracted block before the ECO read +0.109 ns of hold at ff in run 12 (run 11 +0.077,
+run 9 +0.080 ns), with the same 0.15 ns margin at the tree stage and at global routing. A
+lower margin would leave more misses for the ECO to repair on the routed block, so it stays
+at 0.15 ns. The hold repair uses whole delay cells, and a dlygate4sd3_1 is worth about
+1.16 ns at ss: in run 12 one of lane 3's camera inputs took two where the others took one,
+and the lane's capture spread reached 1.317 ns at ss (runs, run 12).
 
 The ECO stage leaves the clock trees alone: it never resizes, twins, splits or buffers a
 clock net, and a clock pin over its slew limit is reported and left to the tree stage, where

@@ -114,11 +114,23 @@ from a report, a review or a failing test.
    * - 11, release 1.1, whole run from a clean checkout
      - 49596bb (RTL), 1257903 (flow from the tree stage on; attempt G2's tree)
      - flow, six-round ECO (no round found setup of 0.05 ns on the flow's SDC), GDS, whole
-       sign-off run and hand-off views, SIGNOFF FAIL (electrical: 98 core clock pins over
-       0.5 ns at ss; slack: -0.018 ns on the alpha SRAM read)
+       sign-off run and hand-off views, SIGNOFF FAIL (electrical: 98 pins over 0.5 ns at ss,
+       94 of them on clock nets; slack: -0.018 ns on the alpha SRAM read)
      - -0.018
      - -0.018
      - +0.113 (ff)
+     - 0
+     - 0 routing, DRC and LVS clean without metal fill
+     - 1.083 mm2 of cells (sign-off), 42.0%
+   * - 12, release 1.1, whole run from a clean checkout (``r12_clean_run.rst``)
+     - 49596bb (RTL), f024681 (flow from the tree stage on; attempt V5's tree)
+     - flow, six-round ECO (rounds 5 and 6 read only the ``irq`` port, which it does not
+       repair), GDS, whole sign-off run and hand-off views, SIGNOFF FAIL (electrical: 2 pins
+       over 0.5 ns at ss, ``core_clk_arm9/A`` 0.553 ns and ``irq`` 0.501 ns); own checks
+       ``clock_report`` and ``lane_report`` fail
+     - +0.080
+     - 0
+     - +0.103 (ff)
      - 0
      - 0 routing, DRC and LVS clean without metal fill
      - 1.083 mm2 of cells (sign-off), 42.0%

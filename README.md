@@ -8,44 +8,46 @@ sampling and alpha-weighted seams. The result leaves as a 64-bit valid/ready wri
 to the frame-store writer. The block is one flat level with nine
 `sky130_sram_2kbyte_1rw1r_32x512_8` macros and runs its core at 78 MHz.
 
-<img src="runs/r11_routed.png" alt="Routed layout of run 11" width="320">
+<img src="runs/r12_routed.png" alt="Routed layout of run 12" width="320">
 
 The block is **not signed off**. It is signed off only when the whole run gives SIGNOFF PASS
-and every own check of the project passes. Release 1.1's whole run from a clean checkout
-(run 11, `runs/r11_clean_run.rst`) gives SIGNOFF FAIL on two checks: `electrical`, where 98
-pins are over the SDC's 0.5 ns of slew at ss in both modes: 57 on core tree zone nets and
-their antenna diodes (up to 0.622 ns), 2 on a core tree arm net (0.502 ns), 15 on the
-`cam_pclk0` port net (0.555 ns; lane 0 has no port buffer), 8 on the net of a twin that the
-tree stage put on lane 3's tree (0.555 ns), 12 behind a repeater on the shift-mode core_clk
-net to the test muxes (0.501 ns), and 4 on two signal nets (0.525 and 0.521 ns) that the
-ECO's own extraction read under 0.45 ns; and `slack`, where the alpha SRAM's half-cycle read
-into `u_alpha_store.reg_rdata[14]` misses setup in `func` at ss by 0.018 ns. The ECO no
-longer repairs clock nets, so the clock nets' slew stands until the tree stage builds them
-legal. The project's own clock report fails too: the core tree reads 4.051 ns of insertion
-and 0.898 ns of skew at ss, against 3.5 and 0.7 ns. Release 1.0 (run 9) passed the sign-off
-command, but its clock report failed with 5.857 ns and 3.239 ns, so it was not signed off
-either.
+and every own check of the project passes. Release 1.1's latest whole run from a clean
+checkout (run 12, `runs/r12_clean_run.rst`) gives SIGNOFF FAIL on one check, `electrical`,
+where two pins are over the SDC's 0.5 ns of slew at ss in both modes: `core_clk_arm9/A`
+(0.553 ns), at the far end of a core tree spine net that global routing took 600 um round the
+east column, and the `irq` output port at its load (0.501 ns), which the ECO does not repair.
+Setup (+0.080 ns at ss) and hold (+0.103 ns at ff) are met. Two own checks fail: the clock
+report, where the core tree reads 4.234 ns of insertion and 1.084 ns of skew at ss against
+3.5 and 0.7 ns, and the lane report, where lane 3's capture spreads 1.317 ns at ss against
+0.8 ns. Run 11, the previous whole run, failed `electrical` on 98 pins and `slack` by
+0.018 ns. Release 1.0 (run 9) passed the sign-off command, but its clock report failed with
+5.857 ns and 3.239 ns, so it was not signed off either.
 
 ## Releases
 
 Each release is named by the commit of the run that backs it. A release is made only from a
 run that the rule above signs off; 1.1 is not released yet.
 
-### 1.1, commit 7f8c65e: not released
+### 1.1, commit f024681: not released
 
 The core_clk tree is built anew in `flow/bev_compositor/clock_tree.tcl`: seven cell levels,
 four of them clkinv_16 inverters that carry the long wires (pin, tap, spine, arm), two
 clkbuf_16 levels that fan out near the sinks (zone, distribution), and the clock gates
 themselves at the leaves, cloned so that each clone stands at its own cluster of registers.
-Every level's net is capped, the trunk ends where its net reaches 0.40 pF, and the tree is
-balanced top-down with one delay cell in front of each early branch (specification, Clock
-tree). The ECO stage no longer touches a clock net. Single-load signal nets over 450 um of
-global route get buf_8 repeaters along their route before timing repair at global routing.
-CI runs the function checks and the flow through global placement side by side. Run 11
-(`runs/r11_clean_run.rst`) is the whole run; it gave SIGNOFF FAIL (above). Against run 9,
-the core tree's skew at ss fell from 3.239 to 0.898 ns and its insertion from 5.857
-to 4.051 ns, the hold buffers from 5,154 to 1,509, and the ECO's first round split 44
-nets against 134.
+Every level's net is capped on extracted capacitance, reached through a wire factor per
+level and an estimate of the detour round the SRAMs; zones stay within one channel; wire is
+shared down chains of cells and a repeater takes a net still over its cap; SRAM clock pins
+come 0.2 ns early; the tree is balanced top-down with one delay cell in front of each early
+branch (specification, Clock tree). Every camera and host clock port gets a buffer by its
+pin, and camera-tree nets are mended in passes. The ECO stage never touches a clock net and
+splits signal nets from 0.43 ns. Single-load signal nets over 450 um of global route get
+buf_8 repeaters along their route before timing repair at global routing. Run 12
+(`runs/r12_clean_run.rst`) is the latest whole run; it gave SIGNOFF FAIL (above). Against
+run 11, sign-off's slew misses fell from 98 pins to 2, the alpha SRAM read meets setup, and
+the hold buffers fell from 1,509 to 1,190 (run 9: 5,154); the core tree's extracted
+insertion and skew rose from 4.051 and 0.898 ns to 4.234 and 1.084 ns, and lane 3's capture
+spread from 0.267 to 1.317 ns. Run 11 (`runs/r11_clean_run.rst`, commit 7f8c65e) was the
+first whole run of the release.
 
 ### 1.0, commit cc387f7
 
@@ -58,26 +60,26 @@ by the rule above either, although its README said so.
 
 ## Targets
 
-Figures come from run 11 (RTL of commit 49596bb, flow of commit 1257903 from the tree stage
-on, sign-off at commit 7f8c65e), the whole run of release 1.1, unless the row says
-otherwise. "Run N" is a record in `runs/`.
+Figures come from run 12 (RTL of commit 49596bb, flow of commit f024681 from the tree stage
+on), the latest whole run of release 1.1, unless the row says otherwise. "Run N" is a record
+in `runs/`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core clock | 12.82 ns at ss, hold at ff | **missed**: setup -0.018 ns at ss in `func` (alpha SRAM read into `u_alpha_store.reg_rdata[14]`, 1 of 30,704 endpoints); hold +0.113 ns at ff (run 9: +0.449 and +0.052 ns) | run 11, sign-off |
-| camera and host clocks | 13.468 ns, 20 ns | met at every corner in both modes | run 11, sign-off |
+| core clock | 12.82 ns at ss, hold at ff | setup +0.080 ns at ss in `func` (`out_ready` to `u_out_arbiter.out_data[27]`); hold +0.103 ns at ff (run 11: -0.018 and +0.113 ns) | run 12, sign-off |
+| camera and host clocks | 13.468 ns, 20 ns | met at every corner in both modes | run 12, sign-off |
 | throughput | at most 2.0 core cycles a pixel per unit | 2.0 | `test=workload` |
-| size | planned 38,000 cells | 88,857 cells from the flow's synthesis | run 11, sign-off |
-| outline | 1.6:1, long side west, 45% utilization | 2,375 x 3,800 um (9,025,000 um2), 42.0% after routing (run 9: 44.6%) | run 11, sign-off |
-| skew | core 0.7 ns, each PCLK 0.5 ns | **missed**: core 0.898 ns at ss, 0.306 ns at ff (tree stage 0.299 ns at ss; run 9: 3.239 and 1.203 ns); PCLK at most 0.409 ns at ss and 0.156 ns at ff | run 11 extracted, `scripts/clock_report.tcl` |
-| insertion delay | core 3.5 ns, PCLK 3.0 ns | **missed**: core 4.051 ns at ss, 1.531 ns at ff (tree stage 3.928 ns at ss; run 9: 5.857 and 2.183 ns); PCLK at most 2.435 ns | run 11 extracted |
-| camera capture spread | 0.8 ns per lane at ss and ff | at most 0.267 ns at ss, 0.021 ns at ff | run 11, `scripts/lane_report.tcl` |
-| clock slew | 0.5 ns at ss on every pin, 150 ps at tt on register clock pins | **missed** at ss: 94 clock-net pins over, up to 0.622 ns on core tree zone nets (see above); met at tt, worst 139.7 ps | run 11, sign-off `electrical` and `clocks` |
-| signal slew | 0.5 ns at ss | **missed** on 4 pins of two signal nets (0.525 ns at worst), which the ECO's own extraction read under 0.45 ns | run 11, sign-off |
-| static IR drop | 3% per rail, 4 mW per SRAM added | 0.38% (VDD) and 0.39% (VSS), fed at the met5 strap ends on the west and east edges | run 11, sign-off |
-| power | | 130.2 mW on the workload at tt, 30.7 mW of it in the clock network (run 9: 115.8 mW) | run 11, sign-off |
+| size | planned 38,000 cells | 88,857 cells from the flow's synthesis | run 12, sign-off |
+| outline | 1.6:1, long side west, 45% utilization | 2,375 x 3,800 um (9,025,000 um2), 42.0% after routing (run 9: 44.6%) | run 12, sign-off |
+| skew | core 0.7 ns, each PCLK 0.5 ns | **missed**: core 1.084 ns at ss, 0.402 ns at ff (tree stage 0.425 ns at ss; run 11: 0.898 and 0.306 ns); PCLK at most 0.406 ns at ss and 0.151 ns at ff | run 12 extracted, `scripts/clock_report.tcl` |
+| insertion delay | core 3.5 ns, PCLK 3.0 ns | **missed**: core 4.234 ns at ss, 1.597 ns at ff (tree stage 3.968 ns at ss; run 11: 4.051 and 1.531 ns); PCLK at most 2.702 ns | run 12 extracted |
+| camera capture spread | 0.8 ns per lane at ss and ff | **missed** on lane 3 at ss: 1.317 ns (0.389 ns at ff); lanes 0 to 2 at most 0.265 ns at ss, 0.021 ns at ff (run 11: 0.267 ns at most) | run 12, `scripts/lane_report.tcl` |
+| clock slew | 0.5 ns at ss on every pin, 150 ps at tt on register clock pins | **missed** at ss on one core tree pin, `core_clk_arm9/A` at 0.553 ns (run 11: 94 clock-net pins); met at tt, worst 140.0 ps | run 12, sign-off `electrical` and `clocks` |
+| signal slew | 0.5 ns at ss | **missed** on the `irq` output port, 0.501 ns at its load (run 11: 4 pins on two signal nets) | run 12, sign-off |
+| static IR drop | 3% per rail, 4 mW per SRAM added | 0.38% (VDD) and 0.39% (VSS), fed at the met5 strap ends on the west and east edges | run 12, sign-off |
+| power | | 130.8 mW on the workload at tt, 31.3 mW of it in the clock network (run 9: 115.8 mW) | run 12, sign-off |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20; both survivors proved equivalent | `make test`, `make mutant-proofs` |
-| scan | full scan, 8 chains stitched by location | 8 chains, 13,979 flops and 5 lockup latches, 28,480 bits flushed through the final netlist | run 11, `scripts/scan_shift.sh` |
+| scan | full scan, 8 chains stitched by location | 8 chains, 13,979 flops and 5 lockup latches, 28,480 bits flushed through the final netlist | run 12, `scripts/scan_shift.sh` |
 | coverage | 90% of lines and branches | 99.7% of lines, 99.3% of branches | `make test` |
 
 ## Build and test
@@ -109,14 +111,13 @@ with the jobs one after the other.
 stage kept while the hash of its inputs is unchanged. The hash also covers the RTL and SDC
 file names, which are absolute, so a checkout at another path builds every stage again. The ECO stage works on the routed
 block in rounds, each on parasitics extracted by OpenRCX with the kit's rules and cut
-resistances, until a round finds no pin over 0.45 ns of slew, setup of at least 0.05 ns and
-hold of at least 0.02 ns, at most six (run 11: six rounds; the last three changed nothing,
-since setup on the flow's SDC stayed at -0.336 ns on enable paths into cloned gates, which
-the ECO does not repair). Since run 11 the stage also ends on a round that finds only a
-setup miss; run 11's round 4, run again alone on its input with that rule, ended there at
-once, and no whole run has used it yet. A round repairs slew and capacitance with the
+resistances, until a round finds no pin over 0.43 ns of slew, setup of at least 0.05 ns and
+hold of at least 0.02 ns, or finds only a setup miss, at most six. Run 12 took all six: its
+rounds 5 and 6 changed nothing but still read the `irq` output port over 0.43 ns, and the ECO
+does not repair an output port, so the setup-only rule never applied (it was checked once,
+on run 11's round 4 run again alone). A round repairs slew and capacitance with the
 resizer, moves the buffers that the resizer put in onto the routed wire of their net, splits
-every signal net still over 0.45 ns of slew at ss or over its capacitance limit (repeaters
+every signal net still over 0.43 ns of slew at ss or over its capacitance limit (repeaters
 placed on the routed wire for a net with one load, a buf_8 for the far half of a net's
 loads, a repeater by the pin for an input port), repairs hold to 0.1 ns, and then removes
 delay cells that hold repair had stacked on paths with less than 0.3 ns of setup slack,
