@@ -104,7 +104,8 @@ threads, and the function job gets the rest of the CPUs, but at least three. On 
 7 CPUs beside run 11's detailed routing, CI passed in 18 minutes 48 seconds (function job
 15 minutes 25 seconds, flow job 18 minutes 48 seconds); on commit 87e6fd3, alone on the
 15-CPU machine, in 19 minutes 17 seconds (function job 13 minutes 4 seconds on 7 CPUs, flow
-job 19 minutes 17 seconds). The flow job sets the time. Run 9's CI took 32 to 39 minutes
+job 19 minutes 17 seconds); on commit 6d7ef41, alone, in 18 minutes 12 seconds (function
+job 12 minutes 8 seconds, flow job 18 minutes 8 seconds). The flow job sets the time. Run 9's CI took 32 to 39 minutes
 with the jobs one after the other.
 
 `make place`, `make cts`, `make route`, `make eco` and `make final` carry the flow on, each
