@@ -333,6 +333,7 @@ module bev_compositor #(
   logic [255:0] beat_data;
   logic [63:0]  beat_frame;
   logic [3:0]   beat_taken;
+  logic [3:0]   beats_held;
 
   render_unit #(
     .UNIT      (0),
@@ -379,6 +380,7 @@ module bev_compositor #(
     .beat_data        (beat_data[63:0]),
     .beat_frame       (beat_frame[15:0]),
     .beat_taken       (beat_taken[0]),
+    .beats_held       (beats_held[0]),
     .act_enable       (act_enable[0]),
     .irq_done         (unit_done[0]),
     .irq_overrun      (unit_overrun[0]),
@@ -430,6 +432,7 @@ module bev_compositor #(
     .beat_data        (beat_data[127:64]),
     .beat_frame       (beat_frame[31:16]),
     .beat_taken       (beat_taken[1]),
+    .beats_held       (beats_held[1]),
     .act_enable       (act_enable[1]),
     .irq_done         (unit_done[1]),
     .irq_overrun      (unit_overrun[1]),
@@ -481,6 +484,7 @@ module bev_compositor #(
     .beat_data        (beat_data[191:128]),
     .beat_frame       (beat_frame[47:32]),
     .beat_taken       (beat_taken[2]),
+    .beats_held       (beats_held[2]),
     .act_enable       (act_enable[2]),
     .irq_done         (unit_done[2]),
     .irq_overrun      (unit_overrun[2]),
@@ -532,6 +536,7 @@ module bev_compositor #(
     .beat_data        (beat_data[255:192]),
     .beat_frame       (beat_frame[63:48]),
     .beat_taken       (beat_taken[3]),
+    .beats_held       (beats_held[3]),
     .act_enable       (act_enable[3]),
     .irq_done         (unit_done[3]),
     .irq_overrun      (unit_overrun[3]),
@@ -602,6 +607,7 @@ module bev_compositor #(
     .in_beat    (beat_data),
     .in_frame   (beat_frame),
     .beat_taken (beat_taken),
+    .beats_held (beats_held),
     .out_valid  (out_valid),
     .out_data   (out_data),
     .out_ready  (out_ready)

@@ -8,6 +8,7 @@ module out_arbiter (
   input  logic [255:0] in_beat,
   input  logic [63:0]  in_frame,
   output logic [3:0]   beat_taken,
+  input  logic [3:0]   beats_held,
   output logic         out_valid,
   output logic [63:0]  out_data,
   input  logic         out_ready
@@ -20,7 +21,8 @@ module out_arbiter (
   // The sampler's credits keep a push off a full queue. unit_clear[q] empties queue q and drops
   // its push in every cycle that it is high, and a beat of that unit already in the output
   // register still leaves. The grant goes round robin over the units with a beat, starting
-  // after the unit granted last.
+  // after the unit granted last. beats_held[q] is high while unit q has an issued beat that
+  // has not yet moved into the output register.
 
   localparam int ENTRY_BITS = 74;       // frame, corner, fill1, fill0, beat bits 53:0
 
@@ -28,6 +30,7 @@ module out_arbiter (
   logic [3:0]            push;
   logic [3:0]            pop;
   logic [3:0]            request;
+  logic [3:0]            clear_hold;
   logic [1:0]            write_ptr [4];
   logic [1:0]            read_ptr [4];
   logic [2:0]            count [4];
@@ -39,7 +42,7 @@ module out_arbiter (
     logic [3:0]            write_slot;
 
     assign push[q] = in_valid[q] & ~unit_clear[q];
-    assign request[q] = ((count[q] != 3'd0) | in_valid[q]) & ~unit_clear[q];
+    assign request[q] = ((count[q] != 3'd0) | in_valid[q]) & ~unit_clear[q] & ~clear_hold[q];
     assign entry_in = {in_frame[16*q +: 16], in_beat[64*q+59 +: 2], in_beat[64*q+55 +: 2],
                        in_beat[64*q +: 54]};
     assign write_slot = {4{push[q]}} & (4'd1 << write_ptr[q]);
@@ -90,6 +93,14 @@ module out_arbiter (
   logic [3:0]  kept_valid;
   logic [15:0] kept_frame [4];
   logic [3:0]  head_clear;
+  logic [3:0]  last_valid;
+  logic [15:0] last_frame [4];
+
+  function automatic logic older(input logic [15:0] frame, input logic [15:0] than);
+    logic [15:0] distance;
+    distance = than - frame;
+    return (distance != 16'd0) & ~distance[15];
+  endfunction
 
   for (genvar q = 0; q < 4; q++) begin : g_clear
     logic [15:0] frame;
@@ -100,6 +111,47 @@ module out_arbiter (
     assign corner = head[q][57:56];
     assign seam = head[q][53];
     assign head_clear[q] = seam & (~kept_valid[corner] | (kept_frame[corner] != frame));
+  end
+
+  // CLEAR HOLD
+  // Corner c is written by units c and c + 1. A head that would clear its corner waits while
+  // the corner's other unit may still hold a beat of an older frame, since that beat would
+  // clear the corner again after it. Beats of a unit leave in order, so its queue head is its
+  // oldest beat, and with an empty queue the frame of its last beat bounds those still in the
+  // sampler. The oldest frame never waits, so every hold ends.
+  logic [3:0] holds_older [4];
+
+  for (genvar q = 0; q < 4; q++) begin : g_hold
+    logic [15:0] frame;
+    logic [1:0]  corner;
+
+    assign frame = head[q][73:58];
+    assign corner = head[q][57:56];
+
+    for (genvar other = 0; other < 4; other++) begin : g_other
+      assign holds_older[q][other] = ((count[other] != 3'd0) | in_valid[other])
+                                       ? older(head[other][73:58], frame)
+                                       : beats_held[other] & (~last_valid[other] | older(last_frame[other], frame));
+    end
+
+    assign clear_hold[q] = head_clear[q] &
+                           ((corner == 2'(q)) ? holds_older[q][2'(q + 1)] : holds_older[q][corner]);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_valid <= 4'd0;
+    end else begin
+      last_valid <= last_valid | pop;
+    end
+  end
+
+  for (genvar q = 0; q < 4; q++) begin : g_last
+    always_ff @(posedge clk) begin
+      if (pop[q]) begin
+        last_frame[q] <= head[q][73:58];
+      end
+    end
   end
 
   // ROUND ROBIN

@@ -44,6 +44,7 @@ module render_unit #(
   output logic [63:0] beat_data,
   output logic [15:0] beat_frame,
   input  logic        beat_taken,
+  output logic        beats_held,
   output logic        act_enable,
   output logic        irq_done,
   output logic        irq_overrun,
@@ -240,7 +241,8 @@ module render_unit #(
     .pair_fill0  (pair_fill0),
     .pair_fill1  (pair_fill1),
     .pair_frame  (pair_frame),
-    .beat_taken  (beat_taken)
+    .beat_taken  (beat_taken),
+    .beats_held  (beats_held)
   );
 
   seam_blend #(

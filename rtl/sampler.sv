@@ -36,7 +36,8 @@ module sampler (
   output logic        pair_fill0,
   output logic        pair_fill1,
   output logic [15:0] pair_frame,
-  input  logic        beat_taken
+  input  logic        beat_taken,
+  output logic        beats_held
 );
 
   // A pixel is accepted in a cycle with pix_valid and pix_ready high. pix_ready is a register,
@@ -120,6 +121,10 @@ module sampler (
   assign take_credit = accept & ~pix_odd & ~half;
   assign half_next = accept ? ~pix_odd : half;
   assign credits_next = credits - {2'd0, take_credit} + {2'd0, beat_taken};
+
+  // A lone first pixel keeps its credit after an early end, but it never makes a beat, so it
+  // does not count as held.
+  assign beats_held = (credits != 3'd4) & ~(half & (credits == 3'd3));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
