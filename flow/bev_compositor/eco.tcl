@@ -208,6 +208,7 @@ report_check_types -max_slew -max_capacitance -violators > $report
 set_max_transition 0.5 [current_design]
 set split_nets [dict create]
 set port_nets [dict create]
+set output_nets [dict create]
 set channel [open $report]
 foreach line [split [read $channel] "\n"] {
   if { [regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name] } {
@@ -222,6 +223,9 @@ foreach line [split [read $channel] "\n"] {
       if { $bterm ne "NULL" && [$bterm getIoType] eq "INPUT" && [$bterm getNet] ne "NULL"
            && ![clock_net [$bterm getNet]] } {
         dict set port_nets [[$bterm getNet] getName] $bterm
+      } elseif { $bterm ne "NULL" && [$bterm getIoType] eq "OUTPUT" && [$bterm getNet] ne "NULL"
+                 && ![clock_net [$bterm getNet]] } {
+        dict set output_nets [[$bterm getNet] getName] $bterm
       } else {
         puts "eco: $pin_name over its limit, not found"
       }
@@ -547,6 +551,28 @@ dict for {name bterm} $port_nets {
   incr index
 }
 puts "eco: $diodes_removed antenna diodes removed from split nets"
+
+# An output port over the limit (irq in run 12, 0.501 ns at its load) gets a buf_8 beside its
+# driver, which then drives only the short net to that buffer.
+dict for {name bterm} $output_nets {
+  set net [$bterm getNet]
+  set driver [$net getFirstOutput]
+  if { $driver eq "NULL" } {
+    puts "eco: output port $name has no driver, left to sign-off"
+    continue
+  }
+  lassign [[$driver getInst] getLocation] x y
+  set sta_net [get_nets -quiet [string map {"[" "\\[" "]" "\\]"} [$net getName]]]
+  if { [llength $sta_net] != 1 } {
+    puts "eco: output port $name, net [$net getName] not found, left to sign-off"
+    continue
+  }
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net $sta_net \
+    -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+    -buffer_name eco${eco_round}_output_$index -net_name eco${eco_round}_output_net_$index
+  puts "eco: output port $name, a buf_8 beside its driver [[$driver getInst] getName]"
+  incr index
+}
 
 
 # HOLD
