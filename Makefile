@@ -6,12 +6,13 @@ export TMPDIR := /tmp
 CONFIG := signoff/bev_compositor.toml
 OUT    := build/signoff
 
-.PHONY: test ci ci-flow signoff bad-inputs mutant-proofs handoff model-test function four-state early floorplan-check clean
+.PHONY: test ci ci-flow signoff bad-inputs mutant-proofs handoff model-test function four-state rate early floorplan-check clean
 
 # TESTS
-# The test command of the README: the model, the bench with its mutants, and the four-state run.
+# The test command of the README: the model, the bench with its mutants, the four-state run,
+# and the rate bench of the result FIFO depths.
 test:
-	scripts/run_tests.sh model-test function four-state
+	scripts/run_tests.sh model-test function four-state rate
 
 model-test:
 	python3 -m pytest -q model
@@ -22,6 +23,9 @@ function:
 
 four-state:
 	scripts/four_state.sh
+
+rate:
+	tests/rate/run.sh
 
 # The two mutants that the bench cannot kill, each proved equal to the design by k-induction.
 mutant-proofs:

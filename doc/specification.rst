@@ -128,6 +128,13 @@ Rates
   holds for L of 12 or more, so the specification sets 16 pixels as the shortest line that
   keeps the full rate (lengths are multiples of 8). At P = 1 it needs L of 24 or more, and
   at P = 4 of 6 or more.
+- Result FIFO: a request reserves an entry until its point leaves the FIFO. The entries
+  must cover every slot that a unit can win during the reciprocal's 19 cycles, one in
+  3, 6 or 12 cycles at P = 4, 2 and 1 (7, 4 and 2 slots), and the two end points that a
+  line start takes at once. The FIFO therefore has 9, 6 and 4 entries. The rate bench
+  (``make rate``) runs one reciprocal with its units at the shortest lines (8, 16 and 24
+  pixels) and takes exactly 2 cycles a pixel with these depths, and more with one entry
+  less.
 - Sampler: rows v and v + 1 are in different SRAMs, and the words u div 2 and u div 2 + 1
   take the two cycles of a pixel. Port 1 of both SRAMs is busy every cycle of a burst, and
   port 0 takes only the decimator's writes.
@@ -150,6 +157,13 @@ number with the clear flag. Because it compares full 16-bit frame numbers and fo
 at reset, a skipped frame or a core reset can never add a new frame onto an old one. The
 clear is correct while each camera starts frame n between the block's frame syncs n and
 n + 1, which the block's own frame sync to the deserializers arranges.
+
+A unit frame ends when its last pixel enters the sampler, and up to four of its beats can
+still wait behind a stalled sink. So a seam beat that would clear its corner waits at the
+head of its queue while the other unit of the corner still holds a beat of an older frame
+number (its queue head, or with an empty queue the frame of its last beat, which bounds
+the beats still in its sampler). The older frame always goes first, so the wait always
+ends, and the beats of two frame numbers never leave interleaved for one corner.
 
 Chroma is carried once per beat, for the first pixel. A frame store with chroma per pixel
 writes it to both pixels, for row and column pairs alike, so the seam sum is the same for
