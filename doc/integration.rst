@@ -281,9 +281,9 @@ Resets
 
 ``core_rst_n`` and ``apb_rst_n`` are asynchronous and active low, and each must be held
 low for at least 200 ns. A lane can also be reset alone through its CTRL soft reset bit,
-held for at least 4 core cycles and 4 PCLK cycles. The minimum lengths count two edges of
-every clock that a reset crosses into, so they hold only while ``core_clk``, ``apb_clk``
-and the PCLK of every lane to be cleared are running.
+held for at least 4 core cycles and 4 PCLK cycles. The 200 ns count two edges each of
+``core_clk`` and ``apb_clk`` at 78 and 50 MHz, so they hold only while both clocks are
+running.
 
 The resets may be asserted and released in any order, and each may be used alone: the
 interface note gives what each clears and what runs on meanwhile. The host must start its

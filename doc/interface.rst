@@ -196,7 +196,11 @@ a frame start and can be read in LANE_ROWS.
 - Row r is *retired* once ``head`` exceeds r + 6, that is, when row r + 6 takes its first
   word. A retired row is never read again.
 - The time from the rising PCLK edge at which the last byte of a row's word 159 is sampled
-  to the first core cycle in which the row is complete is at most 11 core cycles (141 ns).
+  to the first core cycle in which the row is complete is at most two PCLK cycles plus six
+  core cycles. The word is written into the FIFO at the second PCLK edge, the write pointer
+  reaches the first synchronizer stage within two core cycles (one of them for a stage that
+  resolves late), and the row is complete four core cycles later. At 74.25 MHz the bound is
+  104 ns, within 11 core cycles (141 ns).
 
 Units and the output image
 --------------------------
@@ -258,9 +262,9 @@ pipeline, 4 for two and 2 for four). For each exact point, from (Nu, Nv, W):
    v    = sat20((Nv * r) >>> (15 + e))
 
 ``sat20`` saturates to a signed 20-bit value (-2^19 .. 2^19 - 1). u and v are source
-coordinates in decimated pixels with 8 fraction bits (Q12.8). The reciprocal never reaches
-1/M from above, so where W is a power of two an integer coordinate comes out one LSB low
-(for example 255 for 1.0). To hit whole taps the host adds W/512 to Nu and Nv.
+coordinates in decimated pixels with 8 fraction bits (Q12.8). Where W is a power of two,
+r is 2^23 - 1, so an integer coordinate comes out one LSB low (for example 255 for 1.0). To
+hit whole taps the host adds W/512 to Nu and Nv.
 
 Between exact points a (at i = kS) and b (at i = (k + 1) S) of one line, pixel kS + t
 (t = 0 .. S - 1) gets
@@ -671,8 +675,11 @@ synchronizer is bypassed and the reset pin acts directly.
      - the core, every lane (capture, both sides of the FIFO, decimator, rows), every unit,
        the registers, the kept corner frame numbers, and the host bridge's request side
        with its held address and data
-     - ``out_valid`` is low, ``cam_fsyncN`` and ``irq`` are low, and APB accesses
-       complete in their first access cycle with PSLVERR and PRDATA 0
+     - ``out_valid`` is low, and ``cam_fsyncN`` and ``irq`` are low. The reset's apb_clk
+       side asserts at the second apb_clk edge after the pin falls, and from then on an APB
+       access completes in its first access cycle with PSLVERR and PRDATA 0. An access
+       already in its access phase before then completes later with PSLVERR, or normally
+       where its response was already on the way
    * - ``apb_rst_n``
      - 200 ns
      - the host bridge, and the core side of its handshake; an access in progress is
@@ -685,8 +692,10 @@ synchronizer is bypassed and the reset pin acts directly.
      - the other lanes and units run on; unit N starts again at the first frame start
        after the bit is cleared
 
-The minimum lengths cover two edges of every clock that the reset crosses into, at the
-slowest rate of each (apb_clk at 50 MHz, PCLK at 74.25 MHz), with margin. An APB access
-whose setup phase comes 6 or more apb_clk cycles after either reset pin rises completes
-normally. An earlier one may complete with PSLVERR, and never with stale data or as a
-repeated access.
+The 200 ns of ``core_rst_n`` and ``apb_rst_n`` cover two edges each of core_clk and apb_clk
+at their rated rates (78 MHz and 50 MHz), with margin, and the soft reset is counted in
+cycles of core_clk and of the lane's own PCLK. ``core_rst_n`` clears every lane whether or
+not its PCLK runs. A lane whose PCLK starts later leaves reset at its second PCLK edge. An
+APB access whose setup phase comes 6 or more apb_clk cycles after either reset pin rises
+completes normally. An earlier one may complete with PSLVERR, and never with stale data or
+as a repeated access.

@@ -751,8 +751,9 @@ Budgets
        within 0.8 ns per lane at ss and ff
      - input flops next to the pins, small local tree
    * - pin to readable row
-     - 11 core cycles (141 ns) at most
-     - per-stage count below, asserted by the testbench
+     - two PCLK cycles plus six core cycles, 11 core cycles (141 ns) at most at 74.25 MHz
+     - stage count in the interface note (Residency), asserted by the testbench at 141 ns
+       with PCLK at 74.25 MHz
    * - skew
      - core 0.7 ns with SRAM clock pins, PCLK 0.5 ns per domain, at ss and ff; the
        registers at each clock's ports within 0.5 ns of their mean arrival
