@@ -404,5 +404,5 @@ Bring-up sequence
 3. Set FRAME_PERIOD and FSYNC_WIDTH, then CTRL with the timer and the lanes' fsync enable.
    The cameras start on ``cam_fsyncN`` and each unit starts at its camera's next frame.
 4. To change a unit, write its programmed copy and set commit again. To change the alpha
-   map, first disable both units of the corner by commit, and wait until USTATUS shows
-   them disabled.
+   map or a corner origin, first disable both units of the corner by commit, and wait until
+   USTATUS shows them disabled.

@@ -179,10 +179,13 @@ the frame start.
   ``{fill_cr, fill_y, fill_cb, fill_y}``, and LANE_SHORT counts it. A partial group of
   fewer than eight words at the line end is dropped.
 - A long line (more than 1280 pixels) is cut after word 159, the rest of the line is
-  dropped, and LANE_LONG counts it.
+  dropped, and LANE_LONG counts it. LANE_LONG and IRQ_STATUS.line move when the 1281st
+  pixel arrives, before the line ends.
 - A line that gives no complete word still makes a row, of FILL words only, and ``head``
   counts it when its line end is taken.
 - Lines after row 799 of a frame are dropped and not counted.
+- Lines before the first frame start after a reset or soft reset are dropped and not
+  counted.
 - A frame start in mid-line abandons that row, which is not counted.
 
 Residency
@@ -323,7 +326,10 @@ Unit q looks up its first corner q before its second corner (q + 3) mod 4. In co
    each of y0, y1, cb, cr becomes (value * weight) >> 4
 
 Both units' writes of one seam pixel are additive, so they never sum past 255 while the
-map is unchanged. The weight applies to fill pixels too.
+map is unchanged. The weight applies to fill pixels too. A beat takes its weights from the
+map as it stands 6 to 9 core cycles after its second pixel is issued and keeps them while
+it waits to leave, so a rewrite of the map after a disable leaves the queued beats
+unchanged.
 
 Output stream
 -------------
@@ -405,13 +411,18 @@ Frames
 The frame timer counts core cycles while CTRL.timer is 1. Its first frame sync comes in
 the cycle after CTRL.timer is set, and then one every FRAME_PERIOD cycles. At each frame
 sync FRAME_COUNT increments, IRQ_STATUS.sync sets, and every lane whose CTRL.fsync bit is
-set drives ``cam_fsyncN`` high for FSYNC_WIDTH cycles.
+set drives ``cam_fsyncN`` high for FSYNC_WIDTH cycles. A new FRAME_PERIOD or FSYNC_WIDTH
+takes effect from the next frame sync, and the pulse in progress keeps its width. A change
+of CTRL.fsync acts from the next cycle, also within a pulse.
 
 A unit frame starts at its lane's frame start when the unit's active copy has enable 1.
 It ends normally after its last pixel has been issued (IRQ_STATUS.done). It is ended early,
 counted in UNIT_OVERRUN and flagged in IRQ_STATUS.overrun, by a frame sync or a new frame
-start of its lane that comes while it is still running. An ended frame issues no further
-pixels. Those already issued still leave.
+start of its lane that comes while it is still running. An end event in the cycle in which
+the last pixel is issued may count as done, as an early end, or both. An ended frame issues
+no further pixels, and the beats of the pixels already issued still leave. A beat leaves
+only when both of its pixels have been issued, so an early end drops a beat whose second
+pixel was not issued.
 
 The seam clear is correct while every camera starts frame n after the block's frame
 sync n and each unit frame ends before frame sync n + 1. The largest offset between two
@@ -429,7 +440,8 @@ pending.
   and the commit clears. A new unit frame then starts with the loaded values.
 - At a frame sync, a pending commit whose programmed enable is 0 is also taken, after any
   running unit frame has been ended. So a unit whose camera has stopped can still be
-  disabled.
+  disabled. A disabling commit that meets a frame sync is taken at that sync or the next.
+  With CTRL.timer 0 such a commit waits for the first frame sync after the timer is set.
 - A commit that reaches the unit in the cycle of a frame start is taken at that frame
   start.
 
@@ -437,10 +449,11 @@ Registers
 ---------
 
 APB3 with wait states: an access completes within 4 to 16 ``apb_clk`` cycles of its
-access phase. Addresses are byte addresses, and every register is 32 bits wide. Reserved
+access phase. An access takes effect in the core in one cycle between its setup phase and
+its completion. Addresses are byte addresses, and every register is 32 bits wide. Reserved
 bits read 0. Unmapped addresses read 0 and ignore writes, without an error. Every counter
-saturates at 65535 and is cleared by any write. A clear in the cycle of an increment
-clears it. A new IRQ_STATUS event in the cycle of its clear keeps the bit set.
+marked "RO, clear" saturates at 65535 and is cleared by any write. A clear in the cycle of
+an increment clears it. A new IRQ_STATUS event in the cycle of its clear keeps the bit set.
 
 .. list-table::
    :header-rows: 1
@@ -474,7 +487,7 @@ clears it. A new IRQ_STATUS event in the cycle of its clear keeps the bit set.
      - FRAME_COUNT
      - RO
      - 0
-     - [15:0] frame syncs since reset, wrapping
+     - [15:0] frame syncs since reset, wrapping, ignores writes
    * - 0x014
      - IRQ_STATUS
      - W1C
@@ -567,8 +580,10 @@ corner 2 at (0, 512) and corner 3 at (0, 0).
 
 An ALPHA write is taken only while both units of its corner have active enable 0.
 Otherwise it completes with ``apb_pslverr`` high and the map is unchanged. ALPHA reads are
-always taken. IRQ_STATUS.line sets for a short or a long line, and IRQ_STATUS.late at the
-first late pixel of a unit frame.
+always taken. CORNER_ORIGINc is written only while both units of corner c have active
+enable 0. Otherwise their seam beats are undefined until each starts a new frame. A FILL
+write applies to the pixels and padding made after it. IRQ_STATUS.line sets for a short
+or a long line, and IRQ_STATUS.late at the first late pixel of a unit frame.
 
 Requests that meet
 ------------------
@@ -687,10 +702,11 @@ synchronizer is bypassed and the reset pin acts directly.
      - the core, lanes and units run on
    * - CTRL lane soft reset N
      - 4 core cycles and 4 PCLK cycles
-     - lane N (capture, FIFO, decimator, rows, counters kept), ends unit N's frame and
-       drops its queued and in-flight beats
-     - the other lanes and units run on; unit N starts again at the first frame start
-       after the bit is cleared
+     - lane N (capture, FIFO, decimator, rows and LANE_ROWS cleared, LANE_SHORT and
+       LANE_LONG kept). It ends unit N's frame, which is not counted as an overrun, and
+       drops unit N's queued and in-flight beats
+     - a beat already on ``out_data`` still leaves, the other lanes and units run on, and
+       unit N starts again at the first frame start after the bit is cleared
 
 The 200 ns of ``core_rst_n`` and ``apb_rst_n`` cover two edges each of core_clk and apb_clk
 at their rated rates (78 MHz and 50 MHz), with margin, and the soft reset is counted in
