@@ -331,6 +331,17 @@ map as it stands 6 to 9 core cycles after its second pixel is issued and keeps t
 it waits to leave, so a rewrite of the map after a disable leaves the queued beats
 unchanged.
 
+The block sets clear on the first seam beat of each corner in each unit frame number. A
+unit's frame number is FRAME_COUNT, taken at its frame start. The block keeps the frame
+number of the last seam beat of each corner that entered ``out_data``, and a seam beat sets
+clear when its number differs from the kept one, or when none is kept (after
+``core_rst_n``). Such a beat is held at the head of its unit's queue while the other unit of
+its corner may still hold an issued beat of an older frame number, in its sampler pipeline
+or in its output queue. Older is taken modulo 2^16, as a difference of 1 to 32767. A held
+beat holds only its own unit's queue, and the oldest frame number never waits, so the hold
+always ends. The conditions under which each corner is then cleared once per frame number
+are given under Frames.
+
 Output stream
 -------------
 
@@ -390,16 +401,12 @@ The writer stores luma per pixel and writes the beat's Cb and Cr to both address
 pixels, for row and column pairs alike. A beat with seam 0 replaces both pixels. A beat
 with seam 1 is added to them, and with clear 1 the whole corner is first set to zero.
 
-The block sets clear on the first seam beat of each corner in each unit frame number,
-after arbitration. It keeps the frame number of the last seam beat of each corner and sets
-clear when a seam beat's number differs, or when none is kept (after ``core_rst_n``). A
-unit's frame number is FRAME_COUNT, taken at its frame start.
-
 Stream rules:
 
 - ``out_valid`` stays high and ``out_data`` stays unchanged until ``out_ready`` is high at
   a rising ``core_clk`` edge.
-- Beats of one unit leave in pixel order. The order between units is free.
+- Beats of one unit leave in pixel order. The order between units is free, apart from the
+  hold of a seam beat that sets clear (Seams).
 - With ``out_ready`` always high, every running unit sends one pixel per two core cycles
   over a run of lines whose rows are complete, so four units fill one beat a cycle. This
   needs lines of 24 pixels or more with one reciprocal pipeline (16 with two, 8 with four).
@@ -424,9 +431,17 @@ no further pixels, and the beats of the pixels already issued still leave. A bea
 only when both of its pixels have been issued, so an early end drops a beat whose second
 pixel was not issued.
 
-The seam clear is correct while every camera starts frame n after the block's frame
-sync n and each unit frame ends before frame sync n + 1. The largest offset between two
-cameras' frame starts is therefore FRAME_PERIOD minus the longest unit frame.
+USTATUS.running falls when the unit frame ends, which for a normal end is when its last
+pixel is issued. Up to four beats of that frame (the sampler's credits) may then still wait
+for the output register, and one more may be on ``out_data``. A finished frame's beats
+still leave after running has fallen.
+
+The seam clear rule (Seams) holds while every camera starts frame n after the block's frame
+sync n and each unit frame ends before frame sync n + 1. Each corner is then cleared once
+per frame number, by the first seam beat of that number, and the seam beats of two frame
+numbers for one corner never leave interleaved, however long ``out_ready`` is low. The
+largest offset between two cameras' frame starts is therefore FRAME_PERIOD minus the
+longest unit frame.
 
 Programmed and active copies
 ----------------------------
@@ -595,6 +610,9 @@ Requests that meet
      - Outcome
    * - two units write one seam pixel
      - both beats are additive, and their order is free
+   * - a seam beat that sets clear while the other unit of its corner holds an issued beat
+       of an older frame number
+     - the beat and its unit's queue wait until the older beats have reached ``out_data``
    * - ALPHA write while a unit of the corner is enabled
      - refused with PSLVERR, map unchanged
    * - ALPHA read while units run
