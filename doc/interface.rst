@@ -179,10 +179,13 @@ the frame start.
   ``{fill_cr, fill_y, fill_cb, fill_y}``, and LANE_SHORT counts it. A partial group of
   fewer than eight words at the line end is dropped.
 - A long line (more than 1280 pixels) is cut after word 159, the rest of the line is
-  dropped, and LANE_LONG counts it.
+  dropped, and LANE_LONG counts it. LANE_LONG and IRQ_STATUS.line move when the 1281st
+  pixel arrives, before the line ends.
 - A line that gives no complete word still makes a row, of FILL words only, and ``head``
   counts it when its line end is taken.
 - Lines after row 799 of a frame are dropped and not counted.
+- Lines before the first frame start after a reset or soft reset are dropped and not
+  counted.
 - A frame start in mid-line abandons that row, which is not counted.
 
 Residency
@@ -196,7 +199,11 @@ a frame start and can be read in LANE_ROWS.
 - Row r is *retired* once ``head`` exceeds r + 6, that is, when row r + 6 takes its first
   word. A retired row is never read again.
 - The time from the rising PCLK edge at which the last byte of a row's word 159 is sampled
-  to the first core cycle in which the row is complete is at most 11 core cycles (141 ns).
+  to the first core cycle in which the row is complete is at most two PCLK cycles plus six
+  core cycles. The word is written into the FIFO at the second PCLK edge, the write pointer
+  reaches the first synchronizer stage within two core cycles (one of them for a stage that
+  resolves late), and the row is complete four core cycles later. At 74.25 MHz the bound is
+  104 ns, within 11 core cycles (141 ns).
 
 Units and the output image
 --------------------------
@@ -258,9 +265,9 @@ pipeline, 4 for two and 2 for four). For each exact point, from (Nu, Nv, W):
    v    = sat20((Nv * r) >>> (15 + e))
 
 ``sat20`` saturates to a signed 20-bit value (-2^19 .. 2^19 - 1). u and v are source
-coordinates in decimated pixels with 8 fraction bits (Q12.8). The reciprocal never reaches
-1/M from above, so where W is a power of two an integer coordinate comes out one LSB low
-(for example 255 for 1.0). To hit whole taps the host adds W/512 to Nu and Nv.
+coordinates in decimated pixels with 8 fraction bits (Q12.8). Where W is a power of two,
+r is 2^23 - 1, so an integer coordinate comes out one LSB low (for example 255 for 1.0). To
+hit whole taps the host adds W/512 to Nu and Nv.
 
 Between exact points a (at i = kS) and b (at i = (k + 1) S) of one line, pixel kS + t
 (t = 0 .. S - 1) gets
@@ -319,7 +326,21 @@ Unit q looks up its first corner q before its second corner (q + 3) mod 4. In co
    each of y0, y1, cb, cr becomes (value * weight) >> 4
 
 Both units' writes of one seam pixel are additive, so they never sum past 255 while the
-map is unchanged. The weight applies to fill pixels too.
+map is unchanged. The weight applies to fill pixels too. A beat takes its weights from the
+map as it stands 6 to 9 core cycles after its second pixel is issued and keeps them while
+it waits to leave, so a rewrite of the map after a disable leaves the queued beats
+unchanged.
+
+The block sets clear on the first seam beat of each corner in each unit frame number. A
+unit's frame number is FRAME_COUNT, taken at its frame start. The block keeps the frame
+number of the last seam beat of each corner that entered ``out_data``, and a seam beat sets
+clear when its number differs from the kept one, or when none is kept (after
+``core_rst_n``). Such a beat is held at the head of its unit's queue while the other unit of
+its corner may still hold an issued beat of an older frame number, in its sampler pipeline
+or in its output queue. Older is taken modulo 2^16, as a difference of 1 to 32767. A held
+beat holds only its own unit's queue, and the oldest frame number never waits, so the hold
+always ends. The conditions under which each corner is then cleared once per frame number
+are given under Frames.
 
 Output stream
 -------------
@@ -380,16 +401,12 @@ The writer stores luma per pixel and writes the beat's Cb and Cr to both address
 pixels, for row and column pairs alike. A beat with seam 0 replaces both pixels. A beat
 with seam 1 is added to them, and with clear 1 the whole corner is first set to zero.
 
-The block sets clear on the first seam beat of each corner in each unit frame number,
-after arbitration. It keeps the frame number of the last seam beat of each corner and sets
-clear when a seam beat's number differs, or when none is kept (after ``core_rst_n``). A
-unit's frame number is FRAME_COUNT, taken at its frame start.
-
 Stream rules:
 
 - ``out_valid`` stays high and ``out_data`` stays unchanged until ``out_ready`` is high at
   a rising ``core_clk`` edge.
-- Beats of one unit leave in pixel order. The order between units is free.
+- Beats of one unit leave in pixel order. The order between units is free, apart from the
+  hold of a seam beat that sets clear (Seams).
 - With ``out_ready`` always high, every running unit sends one pixel per two core cycles
   over a run of lines whose rows are complete, so four units fill one beat a cycle. This
   needs lines of 24 pixels or more with one reciprocal pipeline (16 with two, 8 with four).
@@ -401,17 +418,30 @@ Frames
 The frame timer counts core cycles while CTRL.timer is 1. Its first frame sync comes in
 the cycle after CTRL.timer is set, and then one every FRAME_PERIOD cycles. At each frame
 sync FRAME_COUNT increments, IRQ_STATUS.sync sets, and every lane whose CTRL.fsync bit is
-set drives ``cam_fsyncN`` high for FSYNC_WIDTH cycles.
+set drives ``cam_fsyncN`` high for FSYNC_WIDTH cycles. A new FRAME_PERIOD or FSYNC_WIDTH
+takes effect from the next frame sync, and the pulse in progress keeps its width. A change
+of CTRL.fsync acts from the next cycle, also within a pulse.
 
 A unit frame starts at its lane's frame start when the unit's active copy has enable 1.
 It ends normally after its last pixel has been issued (IRQ_STATUS.done). It is ended early,
 counted in UNIT_OVERRUN and flagged in IRQ_STATUS.overrun, by a frame sync or a new frame
-start of its lane that comes while it is still running. An ended frame issues no further
-pixels. Those already issued still leave.
+start of its lane that comes while it is still running. An end event in the cycle in which
+the last pixel is issued may count as done, as an early end, or both. An ended frame issues
+no further pixels, and the beats of the pixels already issued still leave. A beat leaves
+only when both of its pixels have been issued, so an early end drops a beat whose second
+pixel was not issued.
 
-The seam clear is correct while every camera starts frame n after the block's frame
-sync n and each unit frame ends before frame sync n + 1. The largest offset between two
-cameras' frame starts is therefore FRAME_PERIOD minus the longest unit frame.
+USTATUS.running falls when the unit frame ends, which for a normal end is when its last
+pixel is issued. Up to four beats of that frame (the sampler's credits) may then still wait
+for the output register, and one more may be on ``out_data``. A finished frame's beats
+still leave after running has fallen.
+
+The seam clear rule (Seams) holds while every camera starts frame n after the block's frame
+sync n and each unit frame ends before frame sync n + 1. Each corner is then cleared once
+per frame number, by the first seam beat of that number, and the seam beats of two frame
+numbers for one corner never leave interleaved, however long ``out_ready`` is low. The
+largest offset between two cameras' frame starts is therefore FRAME_PERIOD minus the
+longest unit frame.
 
 Programmed and active copies
 ----------------------------
@@ -425,7 +455,8 @@ pending.
   and the commit clears. A new unit frame then starts with the loaded values.
 - At a frame sync, a pending commit whose programmed enable is 0 is also taken, after any
   running unit frame has been ended. So a unit whose camera has stopped can still be
-  disabled.
+  disabled. A disabling commit that meets a frame sync is taken at that sync or the next.
+  With CTRL.timer 0 such a commit waits for the first frame sync after the timer is set.
 - A commit that reaches the unit in the cycle of a frame start is taken at that frame
   start.
 
@@ -433,10 +464,11 @@ Registers
 ---------
 
 APB3 with wait states: an access completes within 4 to 16 ``apb_clk`` cycles of its
-access phase. Addresses are byte addresses, and every register is 32 bits wide. Reserved
+access phase. An access takes effect in the core in one cycle between its setup phase and
+its completion. Addresses are byte addresses, and every register is 32 bits wide. Reserved
 bits read 0. Unmapped addresses read 0 and ignore writes, without an error. Every counter
-saturates at 65535 and is cleared by any write. A clear in the cycle of an increment
-clears it. A new IRQ_STATUS event in the cycle of its clear keeps the bit set.
+marked "RO, clear" saturates at 65535 and is cleared by any write. A clear in the cycle of
+an increment clears it. A new IRQ_STATUS event in the cycle of its clear keeps the bit set.
 
 .. list-table::
    :header-rows: 1
@@ -470,7 +502,7 @@ clears it. A new IRQ_STATUS event in the cycle of its clear keeps the bit set.
      - FRAME_COUNT
      - RO
      - 0
-     - [15:0] frame syncs since reset, wrapping
+     - [15:0] frame syncs since reset, wrapping, ignores writes
    * - 0x014
      - IRQ_STATUS
      - W1C
@@ -563,8 +595,10 @@ corner 2 at (0, 512) and corner 3 at (0, 0).
 
 An ALPHA write is taken only while both units of its corner have active enable 0.
 Otherwise it completes with ``apb_pslverr`` high and the map is unchanged. ALPHA reads are
-always taken. IRQ_STATUS.line sets for a short or a long line, and IRQ_STATUS.late at the
-first late pixel of a unit frame.
+always taken. CORNER_ORIGINc is written only while both units of corner c have active
+enable 0. Otherwise their seam beats are undefined until each starts a new frame. A FILL
+write applies to the pixels and padding made after it. IRQ_STATUS.line sets for a short
+or a long line, and IRQ_STATUS.late at the first late pixel of a unit frame.
 
 Requests that meet
 ------------------
@@ -576,6 +610,9 @@ Requests that meet
      - Outcome
    * - two units write one seam pixel
      - both beats are additive, and their order is free
+   * - a seam beat that sets clear while the other unit of its corner holds an issued beat
+       of an older frame number
+     - the beat and its unit's queue wait until the older beats have reached ``out_data``
    * - ALPHA write while a unit of the corner is enabled
      - refused with PSLVERR, map unchanged
    * - ALPHA read while units run
@@ -671,8 +708,11 @@ synchronizer is bypassed and the reset pin acts directly.
      - the core, every lane (capture, both sides of the FIFO, decimator, rows), every unit,
        the registers, the kept corner frame numbers, and the host bridge's request side
        with its held address and data
-     - ``out_valid`` is low, ``cam_fsyncN`` and ``irq`` are low, and APB accesses
-       complete in their first access cycle with PSLVERR and PRDATA 0
+     - ``out_valid`` is low, and ``cam_fsyncN`` and ``irq`` are low. The reset's apb_clk
+       side asserts at the second apb_clk edge after the pin falls, and from then on an APB
+       access completes in its first access cycle with PSLVERR and PRDATA 0. An access
+       already in its access phase before then completes later with PSLVERR, or normally
+       where its response was already on the way
    * - ``apb_rst_n``
      - 200 ns
      - the host bridge, and the core side of its handshake; an access in progress is
@@ -680,13 +720,16 @@ synchronizer is bypassed and the reset pin acts directly.
      - the core, lanes and units run on
    * - CTRL lane soft reset N
      - 4 core cycles and 4 PCLK cycles
-     - lane N (capture, FIFO, decimator, rows, counters kept), ends unit N's frame and
-       drops its queued and in-flight beats
-     - the other lanes and units run on; unit N starts again at the first frame start
-       after the bit is cleared
+     - lane N (capture, FIFO, decimator, rows and LANE_ROWS cleared, LANE_SHORT and
+       LANE_LONG kept). It ends unit N's frame, which is not counted as an overrun, and
+       drops unit N's queued and in-flight beats
+     - a beat already on ``out_data`` still leaves, the other lanes and units run on, and
+       unit N starts again at the first frame start after the bit is cleared
 
-The minimum lengths cover two edges of every clock that the reset crosses into, at the
-slowest rate of each (apb_clk at 50 MHz, PCLK at 74.25 MHz), with margin. An APB access
-whose setup phase comes 6 or more apb_clk cycles after either reset pin rises completes
-normally. An earlier one may complete with PSLVERR, and never with stale data or as a
-repeated access.
+The 200 ns of ``core_rst_n`` and ``apb_rst_n`` cover two edges each of core_clk and apb_clk
+at their rated rates (78 MHz and 50 MHz), with margin, and the soft reset is counted in
+cycles of core_clk and of the lane's own PCLK. ``core_rst_n`` clears every lane whether or
+not its PCLK runs. A lane whose PCLK starts later leaves reset at its second PCLK edge. An
+APB access whose setup phase comes 6 or more apb_clk cycles after either reset pin rises
+completes normally. An earlier one may complete with PSLVERR, and never with stale data or
+as a repeated access.
