@@ -67,10 +67,11 @@ module homography #(
   localparam int SPAN         = 1 << SPAN_LOG2;
   // Credits must cover a request in every slot that the unit can win during the reciprocal's
   // 19 cycles (one slot in 3, 6 or 12 cycles with four, two or one pipelines, so 7, 4 or 2)
-  // and the two end points that a line start takes at once. These depths hold one pixel per
-  // two cycles over lines of 8, 16 and 24 pixels with every unit of the pipeline running, and
-  // one entry less does not.
-  localparam int RESULT_DEPTH = (SPAN_LOG2 == 1) ? 9 : (SPAN_LOG2 == 2) ? 6 : 4;
+  // and the two end points that a line start takes at once. With one pipeline the four units
+  // use every slot at 24-pixel lines, so a unit that misses a turn never wins it back, and
+  // one more entry lets it run a point ahead. These depths hold one pixel per two cycles over
+  // lines of 8, 16 and 24 pixels.
+  localparam int RESULT_DEPTH = (SPAN_LOG2 == 1) ? 9 : (SPAN_LOG2 == 2) ? 6 : 5;
   localparam int COUNT_WIDTH  = $clog2(RESULT_DEPTH + 1);
   localparam int OFFSET_WIDTH = 20 + SPAN_LOG2;
 

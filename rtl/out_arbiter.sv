@@ -42,7 +42,7 @@ module out_arbiter (
     logic [3:0]            write_slot;
 
     assign push[q] = in_valid[q] & ~unit_clear[q];
-    assign request[q] = ((count[q] != 3'd0) | in_valid[q]) & ~unit_clear[q] & ~clear_hold[q];
+    assign request[q] = ((count[q] != 3'd0) | in_valid[q]) & ~unit_clear[q];
     assign entry_in = {in_frame[16*q +: 16], in_beat[64*q+59 +: 2], in_beat[64*q+55 +: 2],
                        in_beat[64*q +: 54]};
     assign write_slot = {4{push[q]}} & (4'd1 << write_ptr[q]);
@@ -118,7 +118,9 @@ module out_arbiter (
   // the corner's other unit may still hold a beat of an older frame, since that beat would
   // clear the corner again after it. Beats of a unit leave in order, so its queue head is its
   // oldest beat, and with an empty queue the frame of its last beat bounds those still in the
-  // sampler. The oldest frame never waits, so every hold ends.
+  // sampler. The oldest frame never waits, so every hold ends. A held head still takes its
+  // turn of the round robin, which then loads nothing, so that the hold stays off the request
+  // path into the beat select.
   logic [3:0] holds_older [4];
 
   for (genvar q = 0; q < 4; q++) begin : g_hold
@@ -160,6 +162,7 @@ module out_arbiter (
   logic       any_request;
   logic [3:0] grant;
   logic       load;
+  logic       held_grant;
 
   // The one-hot grant is formed apart from the chosen index, which fans out to the beat select,
   // so that beat_taken stays a short path back to the samplers.
@@ -182,7 +185,8 @@ module out_arbiter (
   end
 
   assign load = ~out_valid | out_ready;
-  assign pop = {4{load}} & grant;
+  assign held_grant = |(grant & clear_hold);
+  assign pop = {4{load}} & grant & ~clear_hold;
   assign beat_taken = pop;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -206,13 +210,13 @@ module out_arbiter (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       kept_valid <= 4'd0;
-    end else if (load & any_request & selected_seam) begin
+    end else if (load & any_request & selected_seam & ~held_grant) begin
       kept_valid[selected_corner] <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load & any_request & selected_seam) begin
+    if (load & any_request & selected_seam & ~held_grant) begin
       kept_frame[selected_corner] <= selected_frame;
     end
   end
@@ -223,7 +227,7 @@ module out_arbiter (
       out_valid <= 1'b0;
       out_data <= 64'd0;
     end else if (load) begin
-      out_valid <= any_request;
+      out_valid <= any_request & ~held_grant;
       if (any_request) begin
         out_data <= {3'd0, selected_corner, chosen, selected[55:54], head_clear[chosen], selected[53:0]};
       end
