@@ -545,12 +545,45 @@ def case_small(pipes):
     return case
 
 
+def case_seam_stall(pipes):
+    """Units 0 and 1 both draw one 32 x 8 patch at the origin of corner 0, in rows and columns."""
+    case = Case(f'seam_stall_p{pipes}', pipes, alpha=random_alpha(21))
+    origin = bm.CORNER_ORIGINS_RESET[0]
+    rows_unit = unit_config(0, 0, *origin, 32, 8, (0.3, 0.2, 0.05), (0.4, 0.01, 0.3), (1.0, 0.001, 0.002))
+    columns_unit = unit_config(1, 0, *origin, 8, 32, (0.2, 0.1, 0.19), (2.2, 0.05, 0.01), (1.0, 0.0005, 0.001))
+    cfgs = (rows_unit, columns_unit)
+    for unit, cfg in enumerate(cfgs):
+        assert pixel_kinds(cfg, pipes) == {'sample': 256}
+        assert rows_needed(cfg, pipes)[1] <= 3
+        case.config(unit, cfg)
+
+    # Unit 1 waits for row 3, the last row of its camera frame, before its first pixel.
+    assert first_sample(columns_unit, pipes).v1 == 3
+
+    # Camera entry 2k + lane and unit frame k carry pattern k + 1.
+    frames = {0: [], 1: []}
+    for k in range(3):
+        for lane in range(2):
+            camera = case.camera(CameraFrame(lane, k + 1, [(4, 64)]))
+            frames[lane].append(case.frame(lane, cfgs[lane], case.cameras[camera]))
+
+    # A frame-2 beat added into frame 3, or a frame-3 beat lost to a late clear, must change the store.
+    def weighted(word):
+        f = bm.unpack_beat(word)
+        return f.y0 + f.y1 + f.cb + f.cr
+
+    assert all(weighted(word) for word in frames[1][1][-2:])
+    assert all(weighted(word) for word in frames[0][2][:2])
+    return case
+
+
 CASES = {
     'workload': case_workload,
     'ring': case_ring,
     'edges': case_edges,
     'registers': case_registers,
     'small': case_small,
+    'seam_stall': case_seam_stall,
 }
 
 
