@@ -84,6 +84,7 @@
     "plusargs": [
       "+test=workload",
       "+test=seams +seed=3",
+      "+test=seam_stall",
       "+test=edges",
       "+test=registers",
       "+test=resets",

@@ -828,6 +828,14 @@ module bev_compositor_tb;
   int fsync_count = 0;
   longint last_fsync_cycle = -100000;
 
+  // frame plan of the seam runs, by unit frame number modulo FRAMES
+  bit plan_checks = 1'b0;
+  int number_frame [4][FRAMES];         // expected frame of each unit frame number, -1 for none
+  bit newest_valid [4] = '{0, 0, 0, 0};
+  logic [15:0] newest_number [4];       // newest frame number among the seam beats of each corner
+  int clear_count [4][FRAMES];
+  int plan_store_checks = 0;
+
   task automatic expect_frame(int unit, int frame, int alt = -1);
     if (frame >= frames_in[unit] || alt >= frames_in[unit] || frame_beats[unit][frame] == 0) begin
       miss($sformatf("bench plan: unit %0d frame %0d is not in %s", unit, frame, case_dir));
@@ -840,6 +848,7 @@ module bev_compositor_tb;
     q_frame[unit][q_tail[unit] % QUEUE] = frame;
     q_alt[unit][q_tail[unit] % QUEUE] = alt;
     q_number[unit][q_tail[unit] % QUEUE] = fsync_count & 16'hFFFF;
+    number_frame[unit][fsync_count % FRAMES] = frame;
     q_tail[unit]++;
   endtask
 
@@ -885,64 +894,110 @@ module bev_compositor_tb;
     return int'(dy) * 128 + int'(dx);
   endfunction
 
-  // Checks the writer's store of a corner against the sum of the model's beats that the
-  // bench expects in it since its last clear.
-  task automatic store_check(int corner);
+  task automatic model_clear();
+    for (int p = 0; p < 16384; p++) begin
+      model_y[p] = '0;
+      model_cb[p] = '0;
+      model_cr[p] = '0;
+    end
+  endtask
+
+  // adds the seam beats of one expected unit frame that fall in the corner
+  task automatic model_add(int corner, int unit, int frame);
+    int index = frame_first[unit][frame] + 1;
+    int left = frame_beats[unit][frame];
+    while (left > 0) begin
+      logic [79:0] e = entry(unit, index);
+      logic [63:0] b = e[63:0];
+      for (int r = 0; r < int'(e[75:64]); r++) begin
+        if (b[53] && int'(b[60:59]) == corner) begin
+          int p0 = pixel_index(corner, b[41:32], b[51:42]);
+          int p1 = b[52] ? pixel_index(corner, b[41:32], b[51:42] + 10'd1) : pixel_index(corner, b[41:32] + 10'd1, b[51:42]);
+          if (p0 >= 0 && p1 >= 0) begin
+            model_y[p0] += 10'(b[7:0]);
+            model_y[p1] += 10'(b[15:8]);
+            model_cb[p0] += 10'(b[23:16]);
+            model_cb[p1] += 10'(b[23:16]);
+            model_cr[p0] += 10'(b[31:24]);
+            model_cr[p1] += 10'(b[31:24]);
+          end
+        end
+        b = next_pair(b);
+        left--;
+      end
+      index++;
+    end
+  endtask
+
+  task automatic store_compare(int corner, string what);
     int bad = 0;
     int over = 0;
+    for (int p = 0; p < 16384; p++) begin
+      if (store_y[corner][p] != model_y[p] || store_cb[corner][p] != model_cb[p] || store_cr[corner][p] != model_cr[p]) begin
+        bad++;
+        if (bad <= 4)
+          miss($sformatf("%scorner %0d pixel (%0d, %0d) of the store: expected Y %0d Cb %0d Cr %0d, stored %0d %0d %0d",
+                         what, corner, p % 128, p / 128, model_y[p], model_cb[p], model_cr[p],
+                         store_y[corner][p], store_cb[corner][p], store_cr[corner][p]));
+      end
+      if (store_y[corner][p] > 255 || store_cb[corner][p] > 255 || store_cr[corner][p] > 255) over++;
+    end
+    if (bad > 4) miss($sformatf("%scorner %0d: %0d store pixels differ from the model", what, corner, bad));
+    if (over > 0) miss($sformatf("%scorner %0d: %0d seam pixels sum past 255", what, corner, over));
+  endtask
+
+  // Checks the writer's store of a corner against the sum of the model's beats that the
+  // bench expects in it since its last clear. A run with plan checks judges the store
+  // against its frame plan instead.
+  task automatic store_check(int corner);
     if (contributors[corner] == 0) return;
+    if (plan_checks) begin
+      contributors[corner] = 0;
+      return;
+    end
     if (epoch_cut[corner]) begin
       seam_skips++;
       contributors[corner] = 0;
       epoch_cut[corner] = 1'b0;
       return;
     end
-    for (int p = 0; p < 16384; p++) begin
-      model_y[p] = '0;
-      model_cb[p] = '0;
-      model_cr[p] = '0;
-    end
-    for (int k = 0; k < contributors[corner]; k++) begin
-      int unit = contributor_unit[corner][k];
-      int frame = contributor_frame[corner][k];
-      int index = frame_first[unit][frame] + 1;
-      int left = frame_beats[unit][frame];
-      while (left > 0) begin
-        logic [79:0] e = entry(unit, index);
-        logic [63:0] b = e[63:0];
-        for (int r = 0; r < int'(e[75:64]); r++) begin
-          if (b[53] && int'(b[60:59]) == corner) begin
-            int p0 = pixel_index(corner, b[41:32], b[51:42]);
-            int p1 = b[52] ? pixel_index(corner, b[41:32], b[51:42] + 10'd1) : pixel_index(corner, b[41:32] + 10'd1, b[51:42]);
-            if (p0 >= 0 && p1 >= 0) begin
-              model_y[p0] += 10'(b[7:0]);
-              model_y[p1] += 10'(b[15:8]);
-              model_cb[p0] += 10'(b[23:16]);
-              model_cb[p1] += 10'(b[23:16]);
-              model_cr[p0] += 10'(b[31:24]);
-              model_cr[p1] += 10'(b[31:24]);
-            end
-          end
-          b = next_pair(b);
-          left--;
-        end
-        index++;
-      end
-    end
-    for (int p = 0; p < 16384; p++) begin
-      if (store_y[corner][p] != model_y[p] || store_cb[corner][p] != model_cb[p] || store_cr[corner][p] != model_cr[p]) begin
-        bad++;
-        if (bad <= 4)
-          miss($sformatf("corner %0d pixel (%0d, %0d) of the store: expected Y %0d Cb %0d Cr %0d, stored %0d %0d %0d",
-                         corner, p % 128, p / 128, model_y[p], model_cb[p], model_cr[p],
-                         store_y[corner][p], store_cb[corner][p], store_cr[corner][p]));
-      end
-      if (store_y[corner][p] > 255 || store_cb[corner][p] > 255 || store_cr[corner][p] > 255) over++;
-    end
-    if (bad > 4) miss($sformatf("corner %0d: %0d store pixels differ from the model", corner, bad));
-    if (over > 0) miss($sformatf("corner %0d: %0d seam pixels sum past 255", corner, over));
+    model_clear();
+    for (int k = 0; k < contributors[corner]; k++) model_add(corner, contributor_unit[corner][k], contributor_frame[corner][k]);
+    store_compare(corner, "");
     seam_checks++;
     contributors[corner] = 0;
+  endtask
+
+  // Compares a corner with the seam beats that the plan gives its frame number.
+  task automatic plan_check(int corner, logic [15:0] number, string what);
+    model_clear();
+    for (int unit = 0; unit < 4; unit++) begin
+      int frame = number_frame[unit][int'(number) % FRAMES];
+      if ((unit == corner || unit == (corner + 1) % 4) && frame >= 0) model_add(corner, unit, frame);
+    end
+    store_compare(corner, $sformatf("frame %0d %s: ", number, what));
+    plan_store_checks++;
+  endtask
+
+  // The writer must see each corner's frames one after another, each cleared once by its first
+  // seam beat. The store is checked against the older frame's plan before the newer frame's
+  // first beat clears it.
+  task automatic seam_plan_beat(int unit, logic [63:0] b, int corner);
+    logic [15:0] number = 16'(cur_number[unit]);
+    if (!newest_valid[corner] || $signed(16'(number - newest_number[corner])) > 0) begin
+      if (newest_valid[corner]) plan_check(corner, newest_number[corner], $sformatf("when frame %0d starts", number));
+      if (!b[54])
+        miss($sformatf("corner %0d: the first seam beat of frame %0d (unit %0d beat %0d) does not clear", corner, number,
+                       unit, cur_got[unit]));
+      newest_valid[corner] = 1'b1;
+      newest_number[corner] = number;
+    end
+    else if (number != newest_number[corner])
+      miss($sformatf("corner %0d: unit %0d beat %0d of frame %0d leaves after a seam beat of frame %0d%s", corner, unit,
+                     cur_got[unit], number, newest_number[corner], b[54] ? ", and clears the corner" : ""));
+    else if (b[54])
+      miss($sformatf("corner %0d: frame %0d cleared again by unit %0d beat %0d", corner, number, unit, cur_got[unit]));
+    if (b[54]) clear_count[corner][int'(number) % FRAMES]++;
   endtask
 
   task automatic seam_beat(int unit, logic [63:0] b, logic [63:0] e);
@@ -951,6 +1006,7 @@ module bev_compositor_tb;
     bit listed = 1'b0;
     int p0;
     int p1;
+    if (plan_checks) seam_plan_beat(unit, b, corner);
     if (b[54] != expected_clear)
       miss($sformatf("unit %0d frame %0d beat %0d: clear %0d, expected %0d (corner %0d, frame number %0d, kept %0d/%0d)",
                      unit, cur_frame[unit], cur_got[unit], b[54], expected_clear, corner, cur_number[unit],
@@ -1652,6 +1708,127 @@ module bev_compositor_tb;
     reg_check(R_FRAME_COUNT, fsync_count);
     if (gap_clears == 0) miss("bench plan: no corner skipped a frame number");
     note($sformatf("seams: %0d cycles with a beat held, %0d clears after a skipped frame number", stall_cycles, gap_clears));
+  endtask
+
+  // RUN: SEAM STALL
+  // Units 0 and 1 draw one patch of corner 0 from lanes 0 and 1, in rows and in columns. Camera 0
+  // starts each frame just after its frame sync pulse and camera 1 1500 PCLK cycles after it. In
+  // frame 2 out_ready falls when unit 1 has two beats left, after its unit frame has ended, and
+  // rises 2600 cycles after frame sync 3, when unit 0 holds seam beats of frame 3. The case is
+  // chosen by the ID register, so a build at another RECIP_PIPES runs its own.
+
+  localparam int STALL_PERIOD = 12000;
+  localparam int STALL_FSYNC_WIDTH = 8;
+  localparam int STALL_EARLY = 32;      // core cycles from the frame sync to camera 0
+  localparam int STALL_LATE = 1500;     // PCLK cycles from the end of the pulse to camera 1
+  localparam int STALL_LEFT = 2;
+  localparam int STALL_RELEASE = 2600;
+
+  task automatic load_case_by_id(string name);
+    logic [31:0] id;
+    reg_read(R_ID, id);
+    load_case($sformatf("%s_p%0d", name, id - ID_BASE));
+  endtask
+
+  // Camera entry 2 (n - 1) + lane and unit frame n - 1 belong to frame number n.
+  task automatic stall_camera(int lane, int number);
+    expect_frame(lane, number - 1);
+    if (lane == 0) cycles(STALL_EARLY);
+    else begin
+      cycles(STALL_FSYNC_WIDTH);
+      repeat (STALL_LATE) pclk_rise(lane);
+    end
+    send_frame(2 * (number - 1) + lane);
+  endtask
+
+  // Holds out_ready low from the edge that takes the beat before the last left beats of the
+  // unit's frame. A beat seen at the falling edge is taken at the next rising one.
+  task automatic hold_before_end(int unit, int left);
+    forever begin
+      @(negedge core_clk);
+      #(1.0);
+      if (cur_on[unit] && cur_got[unit] + int'(beat_pending && int'(beat_data[58:57]) == unit)
+          >= frame_beats[unit][cur_frame[unit]] - left) break;
+    end
+    ready_hold = 1'b1;
+  endtask
+
+  task automatic run_seam_stall();
+    longint sync3;
+    int held;
+    int seen;
+    watchdog_us = 1000;
+    power_on();
+    load_case_by_id("seam_stall");
+    check_id();
+    for (int unit = 0; unit < 4; unit++) begin
+      for (int k = 0; k < FRAMES; k++) begin
+        number_frame[unit][k] = -1;
+        clear_count[unit][k] = 0;
+      end
+    end
+    plan_checks = 1'b1;
+    write_common();
+    apply_config(0);
+    apply_config(1);
+    reg_write(R_FRAME_PERIOD, STALL_PERIOD);
+    reg_write(R_FSYNC_WIDTH, STALL_FSYNC_WIDTH);
+    fsync_expect(STALL_PERIOD, STALL_FSYNC_WIDTH);
+    timer_start(32'h0000_00F1);
+
+    fork
+      stall_camera(0, 1);
+      stall_camera(1, 1);
+    join
+    wait_units(STALL_PERIOD, "seam stall frame 1");
+    wait_fsync();
+
+    // frame 2 held before the last beats of unit 1
+    fork
+      stall_camera(0, 2);
+      stall_camera(1, 2);
+      hold_before_end(1, STALL_LEFT);
+    join
+    cycles(200);
+    held = cur_got[1];
+    if (held != frame_beats[1][1] - STALL_LEFT)
+      miss($sformatf("bench plan: unit 1 has %0d of %0d beats of frame 2 while out_ready is low", held, frame_beats[1][1]));
+    check_ustatus(1, 0, 1, 2);
+    if (fsync_count != 2) miss("bench plan: unit 1 frame 2 did not end before frame sync 3");
+    wait_fsync();
+
+    // frame 3 with out_ready low until unit 0 holds seam beats of it
+    sync3 = last_fsync_cycle;
+    seen = beats_seen[0];
+    fork
+      stall_camera(0, 3);
+      stall_camera(1, 3);
+      begin
+        while (cycle < sync3 + STALL_RELEASE - 100) @(posedge core_clk);
+        check_ustatus(0, 1, 1, 3);
+        if (beats_seen[0] != seen || cur_got[1] != held) miss("bench plan: a beat left while out_ready was low");
+        while (cycle < sync3 + STALL_RELEASE) @(posedge core_clk);
+        ready_hold = 1'b0;
+        cycles(8);
+        if (beats_seen[0] == seen) miss("bench plan: unit 0 had no beat of frame 3 queued when out_ready rose");
+      end
+    join
+    wait_units(STALL_PERIOD, "seam stall frame 3");
+
+    plan_check(0, 16'd3, "after its last beat");
+    for (int number = 1; number <= 3; number++) begin
+      if (clear_count[0][number] != 1)
+        miss($sformatf("corner 0: frame %0d cleared %0d times, expected exactly once", number, clear_count[0][number]));
+    end
+    timer_stop();
+    for (int unit = 0; unit < 2; unit++) begin
+      check_unit_counters(unit, 0, 0);
+      check_ustatus(unit, 0, 1, 3);
+      check_lane(unit, 12, 0, 4);
+    end
+    reg_check(R_FRAME_COUNT, fsync_count);
+    note($sformatf("seam stall: %0d cycles with a beat held, %0d store checks against the frame plan", stall_cycles,
+                   plan_store_checks));
   endtask
 
   // COMMIT SWEEP
@@ -2622,7 +2799,8 @@ module bev_compositor_tb;
     void'($urandom(seed));
     test_mode = test_name == "test_mode";
     note($sformatf("run %s, seed %0d, core_clk %.3f ns", test_name, seed, core_period));
-    if (!(test_name inside {"workload", "seams", "edges", "registers", "resets", "reset_random", "test_mode"})) begin
+    if (!(test_name inside {"workload", "seams", "seam_stall", "edges", "registers", "resets", "reset_random",
+                           "test_mode"})) begin
       miss({"unknown run ", test_name});
       finish_run();
     end
@@ -2636,6 +2814,7 @@ module bev_compositor_tb;
 
   initial begin wait (started); if (test_name == "workload") begin run_workload(); run_end(); end end
   initial begin wait (started); if (test_name == "seams") begin run_seams(); run_end(); end end
+  initial begin wait (started); if (test_name == "seam_stall") begin run_seam_stall(); run_end(); end end
   initial begin wait (started); if (test_name == "edges") begin run_edges(); run_end(); end end
   initial begin wait (started); if (test_name == "registers") begin run_registers(); run_end(); end end
   initial begin wait (started); if (test_name == "resets") begin run_resets(); run_end(); end end
