@@ -577,6 +577,31 @@ def case_seam_stall(pipes):
     return case
 
 
+def case_rate(pipes):
+    """Four units over lines of the shortest full-rate length, with every row complete from the first pixel."""
+    length = FULL_RATE_LENGTH[pipes]
+    lines = 1920 // length
+    case = Case(f'rate_p{pipes}', pipes)
+    noise = random.Random(7)
+    cfgs = []
+    for unit in range(4):
+        columns = unit & 1
+        x0, y0 = (200, 180 + 120 * (unit >> 1)) if columns else (160 + 140 * (unit >> 1), 160)
+        cfg = unit_config(columns, 0, x0, y0, length, lines,
+                          (0.5 + unit, 0.37, 0.1),
+                          (4.1, 0.004, 0.002),
+                          (1.0, 0.0003, 0.0001),
+                          scale=1 << 24, noise=noise)
+        assert pixel_kinds(cfg, pipes) == {'sample': length * lines}
+        assert rows_needed(cfg, pipes)[1] == 5 and first_sample(cfg, pipes).v1 == 5
+        cfgs.append(cfg)
+        case.config(unit, cfg)
+    for lane in range(4):
+        camera = case.camera(CameraFrame(lane, 0, [(6, 320)]))
+        case.frame(lane, cfgs[lane], case.cameras[camera])
+    return case
+
+
 CASES = {
     'workload': case_workload,
     'ring': case_ring,
@@ -584,6 +609,7 @@ CASES = {
     'registers': case_registers,
     'small': case_small,
     'seam_stall': case_seam_stall,
+    'rate': case_rate,
 }
 
 
