@@ -836,6 +836,11 @@ module bev_compositor_tb;
   int clear_count [4][FRAMES];
   int plan_store_checks = 0;
 
+  // beat times of the rate run
+  localparam int RATE_BEATS = 1024;
+  bit rate_record = 1'b0;
+  longint beat_cycle [4][RATE_BEATS];
+
   task automatic expect_frame(int unit, int frame, int alt = -1);
     if (frame >= frames_in[unit] || alt >= frames_in[unit] || frame_beats[unit][frame] == 0) begin
       miss($sformatf("bench plan: unit %0d frame %0d is not in %s", unit, frame, case_dir));
@@ -1082,6 +1087,7 @@ module bev_compositor_tb;
       start_frame(unit, b, started);
       if (!started) return;
     end
+    if (rate_record && cur_got[unit] < RATE_BEATS) beat_cycle[unit][cur_got[unit]] = cycle;
     e = cur_beat[unit];
     if (!beat_matches(b, e)) begin
       beat_misses++;
@@ -1829,6 +1835,77 @@ module bev_compositor_tb;
     reg_check(R_FRAME_COUNT, fsync_count);
     note($sformatf("seam stall: %0d cycles with a beat held, %0d store checks against the frame plan", stall_cycles,
                    plan_store_checks));
+  endtask
+
+  // RUN: RATE
+  // All four units over lines of the shortest full-rate length for the design's reciprocal
+  // pipelines (24, 16 or 8 pixels with 1, 2 or 4), with the sink always ready. Every row that a
+  // unit reads is complete from its first pixel and none is retired. Outside the first and the
+  // last RATE_EDGE beats of each unit, no beat may leave more than RATE_GAP cycles after the one
+  // before it. The case is chosen by the ID register, as in the seam stall run.
+
+  localparam int RATE_EDGE = 16;
+  localparam int RATE_GAP = 4;
+
+  task automatic rate_check(int unit);
+    int beats = last_beats[unit];
+    int first = RATE_EDGE;
+    int last = last_beats[unit] - 1 - RATE_EDGE;
+    int worst = 0;
+    int over = 0;
+    longint span;
+    if (done_frames[unit] != 1 || last <= first || beats > RATE_BEATS) begin
+      miss($sformatf("rate: unit %0d sent %0d whole frames, the last of %0d beats, too few to measure", unit,
+                     done_frames[unit], beats));
+      return;
+    end
+    for (int k = first + 1; k <= last; k++) begin
+      int gap = int'(beat_cycle[unit][k] - beat_cycle[unit][k - 1]);
+      if (gap > worst) worst = gap;
+      if (gap > RATE_GAP) begin
+        over++;
+        if (over <= 2)
+          miss($sformatf("rate: unit %0d beat %0d leaves %0d cycles after beat %0d, more than %0d", unit, k, gap, k - 1,
+                         RATE_GAP));
+      end
+    end
+    if (verbose) begin
+      for (int k = 1; k < beats; k++) begin
+        int gap = int'(beat_cycle[unit][k] - beat_cycle[unit][k - 1]);
+        if (gap != RATE_GAP)
+          note($sformatf("rate: unit %0d beat %0d leaves %0d cycles after beat %0d", unit, k, gap, k - 1));
+      end
+    end
+    span = beat_cycle[unit][last] - beat_cycle[unit][first];
+    note($sformatf("rate: RECIP_PIPES %0d unit %0d, beats %0d to %0d in %0d cycles (%0d at 4 a beat), %.4f cycles a pixel, largest gap %0d",
+                   case_pipes, unit, first, last, span, RATE_GAP * (last - first), real'(span) / (2.0 * real'(last - first)), worst));
+    if (over > 2)
+      miss($sformatf("rate: unit %0d has %0d gaps over %0d cycles between beats %0d and %0d", unit, over, RATE_GAP, first,
+                     last));
+  endtask
+
+  task automatic run_rate();
+    watchdog_us = 500;
+    power_on();
+    load_case_by_id("rate");
+    check_id();
+    write_common();
+    for (int unit = 0; unit < 4; unit++) apply_config(unit);
+    for (int unit = 0; unit < 4; unit++) expect_frame(unit, 0);
+    rate_record = 1'b1;
+    fork
+      send_frame(0);
+      send_frame(1);
+      send_frame(2);
+      send_frame(3);
+    join
+    wait_units(20000, "rate");
+    for (int unit = 0; unit < 4; unit++) rate_check(unit);
+    for (int lane = 0; lane < 4; lane++) check_lane(lane, 6, 0, 6);
+    for (int unit = 0; unit < 4; unit++) begin
+      check_unit_counters(unit, 0, 0);
+      check_ustatus(unit, 0, 1, 0);
+    end
   endtask
 
   // COMMIT SWEEP
@@ -2799,7 +2876,7 @@ module bev_compositor_tb;
     void'($urandom(seed));
     test_mode = test_name == "test_mode";
     note($sformatf("run %s, seed %0d, core_clk %.3f ns", test_name, seed, core_period));
-    if (!(test_name inside {"workload", "seams", "seam_stall", "edges", "registers", "resets", "reset_random",
+    if (!(test_name inside {"workload", "seams", "seam_stall", "rate", "edges", "registers", "resets", "reset_random",
                            "test_mode"})) begin
       miss({"unknown run ", test_name});
       finish_run();
@@ -2815,6 +2892,7 @@ module bev_compositor_tb;
   initial begin wait (started); if (test_name == "workload") begin run_workload(); run_end(); end end
   initial begin wait (started); if (test_name == "seams") begin run_seams(); run_end(); end end
   initial begin wait (started); if (test_name == "seam_stall") begin run_seam_stall(); run_end(); end end
+  initial begin wait (started); if (test_name == "rate") begin run_rate(); run_end(); end end
   initial begin wait (started); if (test_name == "edges") begin run_edges(); run_end(); end end
   initial begin wait (started); if (test_name == "registers") begin run_registers(); run_end(); end end
   initial begin wait (started); if (test_name == "resets") begin run_resets(); run_end(); end end
