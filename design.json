@@ -84,6 +84,8 @@
     "plusargs": [
       "+test=workload",
       "+test=seams +seed=3",
+      "+test=seam_stall",
+      "+test=rate",
       "+test=edges",
       "+test=registers",
       "+test=resets",
