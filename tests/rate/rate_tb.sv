@@ -2,6 +2,7 @@
 module rate_tb;
   parameter int PIPES = 4;
   parameter int LENGTH = 8;
+  parameter int STAGGER = 0;              // cycles between the starts of the units
   localparam int UNITS = 4 / PIPES;
   localparam int SPAN_LOG2 = (PIPES == 1) ? 3 : (PIPES == 2) ? 2 : 1;
   localparam int LINES = 60;
@@ -84,9 +85,12 @@ module rate_tb;
     repeat (3) @(posedge clk);
     rst_n = 1'b1;
     repeat (3) @(posedge clk);
-    unit_start = '1;
-    @(posedge clk);
-    unit_start = '0;
+    for (int k = 0; k < UNITS; k++) begin
+      unit_start[k] = 1'b1;
+      @(posedge clk);
+      unit_start = '0;
+      repeat (STAGGER) @(posedge clk);
+    end
     repeat (LINES * LENGTH * 3 + 500) @(posedge clk);
     for (int k = 0; k < UNITS; k++) begin
       $display("rate: pipes %0d length %0d unit %0d pixels %0d cycles %0d for %0d pixel gaps",

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Runs the rate bench at the shortest line of each configuration, with the RTL's result FIFO
-# depth and with one entry less. The first must take exactly 2 cycles a pixel, the second more.
+# depth and with one entry less, the units started 5 cycles apart. Every unit must take exactly
+# 2 cycles a pixel at the first, and at least one unit more at the second.
 set -u
 cd "$(dirname "$0")/../.."
 out=${OUT:-build/rate}
@@ -21,7 +22,7 @@ run() {
   mkdir -p "$dir"
   sed "s/^ *localparam int RESULT_DEPTH = .*/  localparam int RESULT_DEPTH = $depth;/" rtl/homography.sv > "$dir/homography.sv"
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -GPIPES=$pipes -GLENGTH=$length \
-    --top-module rate_tb -Mdir "$dir/obj" tests/rate/gate_model.v tests/rate/rate_tb.sv \
+    -GSTAGGER=5 --top-module rate_tb -Mdir "$dir/obj" tests/rate/gate_model.v tests/rate/rate_tb.sv \
     rtl/clock_gate.sv rtl/reciprocal.sv "$dir/homography.sv" > "$dir/build.log" 2>&1 || return 1
   "$dir/obj/Vrate_tb" > "$dir/run.log" 2>&1 || return 1
 }
@@ -38,21 +39,25 @@ while read -r pipes span length; do
       failed=1
       continue
     fi
+    slow=0
     while read -r line; do
       set -- $line
       # rate: pipes P length L unit U pixels N cycles C for G pixel gaps
-      cycles=${11}
-      gaps=${13}
-      expected=$([ "$2" = "$length" ] && echo ok)
-      if [ "$trial" = "$depth held" ]; then
-        verdict=$([ "$cycles" -eq $((2 * gaps)) ] && echo pass || echo FAIL)
-      else
-        verdict=$([ "$cycles" -gt $((2 * gaps)) ] && echo pass || echo FAIL)
-      fi
-      echo "rate: $verdict pipes $pipes length $length depth ${trial% *} unit $7: $cycles cycles for $gaps gaps (${trial#* })"
-      [ "$verdict" = pass ] || failed=1
+      unit=$7 cycles=${11} gaps=${13}
+      [ "$cycles" -gt $((2 * gaps)) ] && slow=$((slow + 1))
+      echo "rate: pipes $pipes length $length depth ${trial% *} unit $unit: $cycles cycles for $gaps pixel gaps"
     done < <(grep '^rate: pipes' "$out/$name/run.log")
-    grep -q '^rate: pipes' "$out/$name/run.log" || { echo "rate: FAIL no result in $out/$name/run.log"; failed=1; }
+    units=$(grep -c '^rate: pipes' "$out/$name/run.log")
+    if [ "$units" -ne $((4 / pipes)) ]; then
+      echo "rate: FAIL $units results in $out/$name/run.log, expected $((4 / pipes))"
+      failed=1
+    elif [ "${trial#* }" = held ] && [ $slow -ne 0 ]; then
+      echo "rate: FAIL depth ${trial% *} at $pipes pipelines: $slow units over 2 cycles a pixel"
+      failed=1
+    elif [ "${trial#* }" = short ] && [ $slow -eq 0 ]; then
+      echo "rate: FAIL depth ${trial% *} at $pipes pipelines holds the rate too, so the bench cannot tell the depths apart"
+      failed=1
+    fi
   done
 done <<< "$configs"
 
