@@ -131,10 +131,12 @@ Rates
 - Result FIFO: a request reserves an entry until its point leaves the FIFO. The entries
   must cover every slot that a unit can win during the reciprocal's 19 cycles, one in
   3, 6 or 12 cycles at P = 4, 2 and 1 (7, 4 and 2 slots), and the two end points that a
-  line start takes at once. The FIFO therefore has 9, 6 and 4 entries. The rate bench
-  (``make rate``) runs one reciprocal with its units at the shortest lines (8, 16 and 24
-  pixels) and takes exactly 2 cycles a pixel with these depths, and more with one entry
-  less.
+  line start takes at once. At P = 1 the four units use every slot at 24-pixel lines, so
+  a unit that misses a turn while another starts never wins it back, and one more entry
+  lets it run a point ahead. The FIFO therefore has 9, 6 and 5 entries. The rate bench
+  (``make rate``) runs one reciprocal with its units started 5 cycles apart at the shortest
+  lines (8, 16 and 24 pixels). Every unit takes exactly 2 cycles a pixel with these
+  depths, and with one entry less at least one unit takes more.
 - Sampler: rows v and v + 1 are in different SRAMs, and the words u div 2 and u div 2 + 1
   take the two cycles of a pixel. Port 1 of both SRAMs is busy every cycle of a burst, and
   port 0 takes only the decimator's writes.
@@ -163,7 +165,10 @@ still wait behind a stalled sink. So a seam beat that would clear its corner wai
 head of its queue while the other unit of the corner still holds a beat of an older frame
 number (its queue head, or with an empty queue the frame of its last beat, which bounds
 the beats still in its sampler). The older frame always goes first, so the wait always
-ends, and the beats of two frame numbers never leave interleaved for one corner.
+ends, and the beats of two frame numbers never leave interleaved for one corner. A held
+head keeps its turn of the round robin and the output register loads nothing in that
+cycle, so the hold stays off the request path into the beat select (a trial tree stage
+with the hold on that path started its repair at -1.458 ns there).
 
 Chroma is carried once per beat, for the first pixel. A frame store with chroma per pixel
 writes it to both pixels, for row and column pairs alike, so the seam sum is the same for
