@@ -167,8 +167,8 @@ number (its queue head, or with an empty queue the frame of its last beat, which
 the beats still in its sampler). The older frame always goes first, so the wait always
 ends, and the beats of two frame numbers never leave interleaved for one corner. A held
 head keeps its turn of the round robin and the output register loads nothing in that
-cycle, so the hold stays off the request path into the beat select (a trial tree stage
-with the hold on that path started its repair at -1.458 ns there).
+cycle, so the hold stays off the request path into the beat select (with the hold on that
+path, run 13's first start began its tree-stage repair at -1.458 ns there).
 
 Chroma is carried once per beat, for the first pixel. A frame store with chroma per pixel
 writes it to both pixels, for row and column pairs alike, so the seam sum is the same for
