@@ -19,12 +19,25 @@ module out_arbiter (
   // loop of the unit at 16 cycles. beat_taken[q] is high in the cycle in which a beat of queue q
   // moves into the output register, and it depends on in_valid and out_ready in that cycle.
   // The sampler's credits keep a push off a full queue. unit_clear[q] empties queue q and drops
-  // its push in every cycle that it is high, and a beat of that unit already in the output
-  // register still leaves. The grant goes round robin over the units with a beat, starting
+  // its push in every cycle after one in which it is high, and a beat of that unit already in
+  // the output register still leaves. The grant goes round robin over the units with a beat, starting
   // after the unit granted last. beats_held[q] is high while unit q has an issued beat that
   // has not yet moved into the output register.
 
   localparam int ENTRY_BITS = 74;       // frame, corner, fill1, fill0, beat bits 53:0
+
+  // LANE RESET
+  // The lane reset bits come from the register block across the die, so they are registered
+  // here to keep them off the grant path. A queue is emptied one cycle after the sampler.
+  logic [3:0] clear_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_q <= 4'd0;
+    end else begin
+      clear_q <= unit_clear;
+    end
+  end
 
   // QUEUES
   logic [3:0]            push;
@@ -41,8 +54,8 @@ module out_arbiter (
     logic [ENTRY_BITS-1:0] stored;
     logic [3:0]            write_slot;
 
-    assign push[q] = in_valid[q] & ~unit_clear[q];
-    assign request[q] = ((count[q] != 3'd0) | in_valid[q]) & ~unit_clear[q];
+    assign push[q] = in_valid[q] & ~clear_q[q];
+    assign request[q] = ((count[q] != 3'd0) | in_valid[q]) & ~clear_q[q];
     assign entry_in = {in_frame[16*q +: 16], in_beat[64*q+59 +: 2], in_beat[64*q+55 +: 2],
                        in_beat[64*q +: 54]};
     assign write_slot = {4{push[q]}} & (4'd1 << write_ptr[q]);
@@ -75,7 +88,7 @@ module out_arbiter (
         write_ptr[q] <= 2'd0;
         read_ptr[q] <= 2'd0;
         count[q] <= 3'd0;
-      end else if (unit_clear[q]) begin
+      end else if (clear_q[q]) begin
         write_ptr[q] <= 2'd0;
         read_ptr[q] <= 2'd0;
         count[q] <= 3'd0;
