@@ -137,6 +137,8 @@ module out_arbiter (
   logic [3:0] holds_older [4];
 
   for (genvar q = 0; q < 4; q++) begin : g_hold
+    localparam int NEXT = (q + 1) % 4;
+
     logic [15:0] frame;
     logic [1:0]  corner;
 
@@ -150,7 +152,7 @@ module out_arbiter (
     end
 
     assign clear_hold[q] = head_clear[q] &
-                           ((corner == 2'(q)) ? holds_older[q][2'(q + 1)] : holds_older[q][corner]);
+                           ((corner == 2'(q)) ? holds_older[q][NEXT] : holds_older[q][corner]);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
