@@ -78,7 +78,7 @@ in `runs/`.
 | signal slew | 0.5 ns at ss | **missed** on the `irq` output port, 0.501 ns at its load (run 11: 4 pins on two signal nets) | run 12, sign-off |
 | static IR drop | 3% per rail, 4 mW per SRAM added | 0.38% (VDD) and 0.39% (VSS), fed at the met5 strap ends on the west and east edges | run 12, sign-off |
 | power | | 130.8 mW on the workload at tt, 31.3 mW of it in the clock network (run 9: 115.8 mW) | run 12, sign-off |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20; both survivors proved equivalent | `make test`, `make mutant-proofs` |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 in control; of the three survivors, the chroma load and the clear of the walk's line count are proved equivalent, and the proof of the pix_retire reset **fails** on this RTL (its miter pairs four of the five result FIFO entries) | `signoff run --only mutants` on the RTL of commit d47ea92, `make mutant-proofs` |
 | scan | full scan, 8 chains stitched by location | 8 chains, 13,979 flops and 5 lockup latches, 28,480 bits flushed through the final netlist | run 12, `scripts/scan_shift.sh` |
 | coverage | 90% of lines and branches | 99.7% of lines, 99.3% of branches | `make test` |
 
@@ -128,8 +128,12 @@ twins or buffers a clock net: a clock pin over its limit is reported and left to
 stage, where the fix belongs. `make signoff` builds to GDS, runs the whole sign-off and then
 the project's own checks (`scripts/own_checks.sh`: clock report, lane report, floorplan,
 four-state and scan shift). `make bad-inputs` runs each own check on a bad input that it
-must fail, and `make mutant-proofs` proves the two mutants that the bench cannot kill
-equivalent to the design (CI runs it). Point `build/` at a scratch folder first if the
+must fail, and `make mutant-proofs` proves the three mutants that the bench cannot kill
+equivalent to the design, each by k-induction in a miter of the design and a mutant made from
+the RTL as it stands (CI runs it). On the RTL of commit d47ea92, with the proofs of commit
+4f7a7f5, the chroma load proof passed in 25 s and the walk line count proof in 59 s, while the
+pix_retire reset proof failed in 7 s, because its miter pairs only four result FIFO entries
+and the FIFO now holds five. Point `build/` at a scratch folder first if the
 checkout is small.
 
 The sign-off command judges everything that it checks. Where the project adds checks of its
