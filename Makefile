@@ -27,7 +27,7 @@ four-state:
 rate:
 	tests/rate/run.sh
 
-# The two mutants that the bench cannot kill, each proved equal to the design by k-induction.
+# The three mutants that the bench cannot kill, each proved equal to the design by k-induction.
 mutant-proofs:
 	tests/formal/prove_mutants.sh
 

@@ -260,18 +260,22 @@ module retire_reset_miter (
     check (u_homography_a.g_result[1].entry_u == u_homography_b.g_result[1].entry_u); \
     check (u_homography_a.g_result[2].entry_u == u_homography_b.g_result[2].entry_u); \
     check (u_homography_a.g_result[3].entry_u == u_homography_b.g_result[3].entry_u); \
+    check (u_homography_a.g_result[4].entry_u == u_homography_b.g_result[4].entry_u); \
     check (u_homography_a.g_result[0].entry_v == u_homography_b.g_result[0].entry_v); \
     check (u_homography_a.g_result[1].entry_v == u_homography_b.g_result[1].entry_v); \
     check (u_homography_a.g_result[2].entry_v == u_homography_b.g_result[2].entry_v); \
     check (u_homography_a.g_result[3].entry_v == u_homography_b.g_result[3].entry_v); \
+    check (u_homography_a.g_result[4].entry_v == u_homography_b.g_result[4].entry_v); \
     check (u_homography_a.g_result[0].entry_ok == u_homography_b.g_result[0].entry_ok); \
     check (u_homography_a.g_result[1].entry_ok == u_homography_b.g_result[1].entry_ok); \
     check (u_homography_a.g_result[2].entry_ok == u_homography_b.g_result[2].entry_ok); \
     check (u_homography_a.g_result[3].entry_ok == u_homography_b.g_result[3].entry_ok); \
+    check (u_homography_a.g_result[4].entry_ok == u_homography_b.g_result[4].entry_ok); \
     check (u_homography_a.g_result[0].u_cg_result.u_cell.open == u_homography_b.g_result[0].u_cg_result.u_cell.open); \
     check (u_homography_a.g_result[1].u_cg_result.u_cell.open == u_homography_b.g_result[1].u_cg_result.u_cell.open); \
     check (u_homography_a.g_result[2].u_cg_result.u_cell.open == u_homography_b.g_result[2].u_cg_result.u_cell.open); \
     check (u_homography_a.g_result[3].u_cg_result.u_cell.open == u_homography_b.g_result[3].u_cg_result.u_cell.open); \
+    check (u_homography_a.g_result[4].u_cg_result.u_cell.open == u_homography_b.g_result[4].u_cg_result.u_cell.open); \
     check (u_homography_a.u_cg_frame.u_cell.open == u_homography_b.u_cg_frame.u_cell.open); \
     check (u_homography_a.u_cg_numerator.u_cell.open == u_homography_b.u_cg_numerator.u_cell.open); \
     check (u_homography_a.u_cg_line_start.u_cell.open == u_homography_b.u_cg_line_start.u_cell.open); \
