@@ -577,6 +577,58 @@ def case_seam_stall(pipes):
     return case
 
 
+# Corner drawn by each unit in frame numbers 1 to 6, F for its first corner and S for its
+# second. The testbench commits the same sequence, and its held frames have these holders.
+CORNERS_SCHEDULE = ('FSFS', 'FFFF', 'SFSF', 'SFSF', 'FFFF', 'FSFS')
+CORNERS_HOLDERS = {1: (1, 3), 2: (1, 3), 4: (0, 2), 5: (0, 2)}
+CORNERS_LEFT = 4
+
+
+def case_seam_corners(pipes):
+    """Each unit draws a 16 x 8 patch of its first corner in rows or an 8 x 16 patch of its second in columns."""
+    case = Case(f'seam_corners_p{pipes}', pipes, alpha=random_alpha(24))
+    origins = bm.CORNER_ORIGINS_RESET
+    cfgs = []
+    for unit in range(4):
+        first = unit_config(0, 0, *origins[unit], 16, 8, (0.3, 0.2, 0.05), (0.1, 0.005, 0.1), (1.0, 0.001, 0.002))
+        second = unit_config(1, 0, *origins[(unit + 3) % 4], 8, 16, (0.2, 0.1, 0.19), (0.15, 0.04, 0.01),
+                             (1.0, 0.0005, 0.001))
+        for cfg in (first, second):
+            assert pixel_kinds(cfg, pipes) == {'sample': 128}
+            assert rows_needed(cfg, pipes) == (1, 1)
+            case.config(unit, cfg)
+        cfgs.append((first, second))
+
+    # Camera entry 4 (n - 1) + lane and unit frame n - 1 belong to frame number n and carry pattern n.
+    frames = {unit: {} for unit in range(4)}
+    corner = {}
+    for number, kinds in enumerate(CORNERS_SCHEDULE, start=1):
+        for lane in range(4):
+            camera = case.camera(CameraFrame(lane, number, [(2, 64)]))
+            second = kinds[lane] == 'S'
+            frames[lane][number] = case.frame(lane, cfgs[lane][second], case.cameras[camera])
+            corner[lane, number] = (lane + 3) % 4 if second else lane
+
+    # A held beat added into the next frame, or a queued beat lost to a late clear, must change the store.
+    def weighted(word):
+        f = bm.unpack_beat(word)
+        return f.y0 + f.y1 + f.cb + f.cr
+
+    # Each held frame tests the queuer that draws the holder's corner in the next frame. Over the
+    # four held frames that must give every corner with each of its units as the holder.
+    tested = set()
+    for number, holders in CORNERS_HOLDERS.items():
+        for holder in holders:
+            seam = corner[holder, number]
+            queuer = seam if holder != seam else (seam + 1) % 4
+            assert corner[queuer, number + 1] == seam
+            assert all(weighted(word) for word in frames[holder][number][-CORNERS_LEFT:])
+            assert all(weighted(word) for word in frames[queuer][number + 1][:2])
+            tested.add((seam, holder == seam))
+    assert tested == {(seam, first_holds) for seam in range(4) for first_holds in (False, True)}
+    return case
+
+
 def case_rate(pipes):
     """Four units over lines of the shortest full-rate length, with every row complete from the first pixel."""
     length = FULL_RATE_LENGTH[pipes]
@@ -609,6 +661,7 @@ CASES = {
     'registers': case_registers,
     'small': case_small,
     'seam_stall': case_seam_stall,
+    'seam_corners': case_seam_corners,
     'rate': case_rate,
 }
 
