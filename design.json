@@ -85,6 +85,7 @@
       "+test=workload",
       "+test=seams +seed=3",
       "+test=seam_stall",
+      "+test=seam_corners",
       "+test=rate",
       "+test=edges",
       "+test=registers",

@@ -1837,6 +1837,181 @@ module bev_compositor_tb;
                    plan_store_checks));
   endtask
 
+  // RUN: SEAM CORNERS
+  // The seam stall run repeated at every corner and in both orders. Units 1 and 3 lag in frames 1
+  // to 3, units 0 and 2 in frames 4 to 6. In frames 1, 2, 4 and 5 out_ready falls when the lagging
+  // units have at most CORNERS_LEFT beats left, after their unit frames have ended, and rises
+  // CORNERS_RELEASE cycles after the next frame sync, when the leading units hold seam beats of
+  // the new frame at the head of their queues. Each unit draws a patch of its first or its second
+  // corner in each frame, which gives these holders of a corner's older frame:
+  //   frame 1: second units of corners 0 and 2
+  //   frame 2: first units of corners 1 and 3
+  //   frame 4: second units of corners 1 and 3
+  //   frame 5: first units of corners 0 and 2
+  // The case is chosen by the ID register, as in the seam stall run.
+
+  localparam int CORNERS_FRAMES = 6;
+  localparam int CORNERS_PERIOD = 1800;
+  localparam int CORNERS_EARLY = 32;    // core cycles from the frame sync to a leading camera
+  localparam int CORNERS_LATE = 450;    // core cycles from the frame sync to a lagging camera
+  localparam int CORNERS_LEFT = 4;
+  localparam int CORNERS_RELEASE = 650;
+
+  function automatic logic [3:0] corners_lagging(int number);
+    return number <= 3 ? 4'b1010 : 4'b0101;
+  endfunction
+
+  function automatic bit corners_held(int number);
+    return number == 1 || number == 2 || number == 4 || number == 5;
+  endfunction
+
+  // units that draw their second corner
+  function automatic logic [3:0] corners_second(int number);
+    case (number)
+      1, 6: return 4'b1010;
+      3, 4: return 4'b0101;
+      default: return 4'b0000;
+    endcase
+  endfunction
+
+  // configuration 2 unit for the first corner, 2 unit + 1 for the second
+  function automatic int corners_config(int unit, int number);
+    logic [3:0] second = corners_second(number);
+    return 2 * unit + int'(second[unit]);
+  endfunction
+
+  function automatic int beats_left(int unit);
+    return frame_beats[unit][cur_frame[unit]] - cur_got[unit] - int'(beat_pending && int'(beat_data[58:57]) == unit);
+  endfunction
+
+  function automatic bit frame_in_corner(int unit, int frame, int corner);
+    int index = frame_first[unit][frame] + 1;
+    int left = frame_beats[unit][frame];
+    while (left > 0) begin
+      logic [79:0] e = entry(unit, index);
+      if (e[53] && int'(e[60:59]) == corner) return 1'b1;
+      left -= int'(e[75:64]);
+      index++;
+    end
+    return 1'b0;
+  endfunction
+
+  // The next configuration is committed after the lane's frame start, so it is taken at the next one.
+  task automatic corners_camera(int lane, int number, bit lagging);
+    expect_frame(lane, number - 1);
+    cycles(lagging ? CORNERS_LATE : CORNERS_EARLY);
+    send_frame(4 * (number - 1) + lane);
+    if (number < CORNERS_FRAMES && corners_config(lane, number + 1) != corners_config(lane, number))
+      apply_config(corners_config(lane, number + 1));
+  endtask
+
+  task automatic corners_hold(int number, logic [3:0] holders);
+    forever begin
+      bit reached = 1'b1;
+      @(negedge core_clk);
+      #(1.0);
+      for (int unit = 0; unit < 4; unit++)
+        if (holders[unit] && !(cur_on[unit] && cur_frame[unit] == number - 1 && beats_left(unit) <= CORNERS_LEFT))
+          reached = 1'b0;
+      if (reached) break;
+    end
+    ready_hold = 1'b1;
+    cycles(200);
+
+    // A holder needs two beats behind the one that may sit in the output register, so that a
+    // clear beat let through by a missing hold is granted ahead of one of them.
+    for (int unit = 0; unit < 4; unit++) begin
+      if (holders[unit]) begin
+        if (verbose) note($sformatf("unit %0d holds %0d beats of frame %0d", unit, cur_on[unit] ? beats_left(unit) : 0, number));
+        if (!cur_on[unit] || beats_left(unit) < 3)
+          miss($sformatf("bench plan: unit %0d has %0d beats of frame %0d left while out_ready is low, fewer than 3", unit,
+                         cur_on[unit] ? beats_left(unit) : 0, number));
+        check_ustatus(unit, 0, 1, number);
+      end
+    end
+    if (fsync_count != number)
+      miss($sformatf("bench plan: the unit frames of frame %0d did not end before its next frame sync", number));
+  endtask
+
+  task automatic corners_release(int number, logic [3:0] queuers, longint sync);
+    int seen [4];
+    for (int unit = 0; unit < 4; unit++) seen[unit] = beats_seen[unit];
+    while (cycle < sync + CORNERS_RELEASE - 100) @(posedge core_clk);
+    for (int unit = 0; unit < 4; unit++) if (queuers[unit]) check_ustatus(unit, 1, 1, number);
+    while (cycle < sync + CORNERS_RELEASE) @(posedge core_clk);
+    for (int unit = 0; unit < 4; unit++)
+      if (beats_seen[unit] != seen[unit]) miss($sformatf("bench plan: unit %0d sent a beat while out_ready was low", unit));
+    ready_hold = 1'b0;
+    cycles(32);
+    for (int unit = 0; unit < 4; unit++)
+      if (queuers[unit] && !(cur_on[unit] && cur_frame[unit] == number - 1))
+        miss($sformatf("bench plan: unit %0d had no beat of frame %0d queued when out_ready rose", unit, number));
+  endtask
+
+  task automatic corners_frame(int number);
+    logic [3:0] lagging = corners_lagging(number);
+    longint sync = last_fsync_cycle;
+    fork
+      corners_camera(0, number, lagging[0]);
+      corners_camera(1, number, lagging[1]);
+      corners_camera(2, number, lagging[2]);
+      corners_camera(3, number, lagging[3]);
+      begin
+        if (corners_held(number - 1)) corners_release(number, ~lagging, sync);
+        if (corners_held(number)) corners_hold(number, lagging);
+      end
+    join
+    if (fsync_count != number) miss($sformatf("bench plan: frame %0d outlasted its frame period", number));
+  endtask
+
+  task automatic run_seam_corners();
+    watchdog_us = 500;
+    power_on();
+    load_case_by_id("seam_corners");
+    check_id();
+    for (int unit = 0; unit < 4; unit++) begin
+      for (int k = 0; k < FRAMES; k++) begin
+        number_frame[unit][k] = -1;
+        clear_count[unit][k] = 0;
+      end
+    end
+    plan_checks = 1'b1;
+    write_common();
+    for (int unit = 0; unit < 4; unit++) apply_config(corners_config(unit, 1));
+    reg_write(R_FRAME_PERIOD, CORNERS_PERIOD);
+    reg_write(R_FSYNC_WIDTH, STALL_FSYNC_WIDTH);
+    fsync_expect(CORNERS_PERIOD, STALL_FSYNC_WIDTH);
+    timer_start(32'h0000_00F1);
+
+    for (int number = 1; number <= CORNERS_FRAMES; number++) begin
+      corners_frame(number);
+      if (number < CORNERS_FRAMES) wait_fsync();
+    end
+    wait_units(CORNERS_PERIOD, "seam corners");
+
+    // one clear for each frame number that draws in a corner
+    for (int corner = 0; corner < 4; corner++) begin
+      if (newest_valid[corner]) plan_check(corner, newest_number[corner], "after its last beat");
+      for (int number = 1; number <= CORNERS_FRAMES; number++) begin
+        int expected = 0;
+        for (int unit = 0; unit < 4; unit++)
+          if ((unit == corner || unit == (corner + 1) % 4) && frame_in_corner(unit, number - 1, corner)) expected = 1;
+        if (clear_count[corner][number] != expected)
+          miss($sformatf("corner %0d: frame %0d cleared %0d times, expected %0d", corner, number, clear_count[corner][number],
+                         expected));
+      end
+    end
+    timer_stop();
+    for (int unit = 0; unit < 4; unit++) begin
+      check_unit_counters(unit, 0, 0);
+      check_ustatus(unit, 0, 1, CORNERS_FRAMES);
+      check_lane(unit, 2 * CORNERS_FRAMES, 0, 2);
+    end
+    reg_check(R_FRAME_COUNT, fsync_count);
+    note($sformatf("seam corners: %0d cycles with a beat held, %0d store checks against the frame plan", stall_cycles,
+                   plan_store_checks));
+  endtask
+
   // RUN: RATE
   // All four units over lines of the shortest full-rate length for the design's reciprocal
   // pipelines (24, 16 or 8 pixels with 1, 2 or 4), with the sink always ready. Every row that a
@@ -2876,8 +3051,8 @@ module bev_compositor_tb;
     void'($urandom(seed));
     test_mode = test_name == "test_mode";
     note($sformatf("run %s, seed %0d, core_clk %.3f ns", test_name, seed, core_period));
-    if (!(test_name inside {"workload", "seams", "seam_stall", "rate", "edges", "registers", "resets", "reset_random",
-                           "test_mode"})) begin
+    if (!(test_name inside {"workload", "seams", "seam_stall", "seam_corners", "rate", "edges", "registers", "resets",
+                           "reset_random", "test_mode"})) begin
       miss({"unknown run ", test_name});
       finish_run();
     end
@@ -2892,6 +3067,7 @@ module bev_compositor_tb;
   initial begin wait (started); if (test_name == "workload") begin run_workload(); run_end(); end end
   initial begin wait (started); if (test_name == "seams") begin run_seams(); run_end(); end end
   initial begin wait (started); if (test_name == "seam_stall") begin run_seam_stall(); run_end(); end end
+  initial begin wait (started); if (test_name == "seam_corners") begin run_seam_corners(); run_end(); end end
   initial begin wait (started); if (test_name == "rate") begin run_rate(); run_end(); end end
   initial begin wait (started); if (test_name == "edges") begin run_edges(); run_end(); end end
   initial begin wait (started); if (test_name == "registers") begin run_registers(); run_end(); end end
