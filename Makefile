@@ -46,7 +46,8 @@ signoff: final
 	scripts/own_checks.sh || status=1; \
 	exit $$status
 
-# Each own check run once on a bad input made from the clock-tree database, which it must fail.
+# Each own check run once on a bad input that it must fail, made from the clock-tree database,
+# and the floorplan check of CI on bad copies of the globally placed database.
 bad-inputs: cts
 	scripts/bad_inputs.sh
 

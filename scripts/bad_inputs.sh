@@ -3,7 +3,9 @@ set -u
 cd "$(dirname "$0")/.."
 
 out=build/bad_inputs
-good_db=${DB:-build/flow/results/sky130hd/bev_compositor/base/4_cts.odb}
+results=build/flow/results/sky130hd/bev_compositor/base
+good_db=${DB:-$results/4_cts.odb}
+placed_db=${PLACED_DB:-$results/3_3_place_gp.odb}
 failed=0
 mkdir -p "$out"
 
@@ -30,22 +32,31 @@ not_made() {
     failed=1
 }
 
-# Tcl edits from stdin
+# Tcl edits from stdin, on the clock-tree database unless a second argument names another copy
 edit_db() {
-    local check=$1
+    local check=$1 source=$out/${2:-4_cts.odb}
     mkdir -p "$out/$check"
     rm -f "$out/$check/bad.odb"
     cat > "$out/$check/edit.tcl"
-    [ -f "$out/4_cts.odb" ] || return 1
-    GOOD_DB=$out/4_cts.odb BAD_DB=$out/$check/bad.odb \
+    [ -f "$source" ] || return 1
+    GOOD_DB=$source BAD_DB=$out/$check/bad.odb \
         openroad -no_init -no_splash -exit "$out/$check/edit.tcl" > "$out/$check/edit.log" 2>&1 &&
         [ -s "$out/$check/bad.odb" ]
 }
 
-# GOOD DATABASE
-# Every edit starts from one copy, because the flow rewrites the database when CTS reruns.
-rm -f "$out/4_cts.odb"
+# GOOD DATABASES
+# Every edit starts from a copy, because the flow rewrites a database when its stage reruns.
+# The floorplan check is made on the globally placed database, which is the one CI checks.
+rm -f "$out/4_cts.odb" "$out/3_3_place_gp.odb"
 [ -f "$good_db" ] && cp "$good_db" "$out/4_cts.odb"
+[ -f "$placed_db" ] && cp "$placed_db" "$out/3_3_place_gp.odb"
+
+floorplan_check() {
+    local check=$1
+    status=0
+    env DB="$out/$check/bad.odb" STAGE=placed \
+        openroad -no_init -exit scripts/check_floorplan.tcl > "$out/$check/check.log" 2>&1 || status=$?
+}
 
 # CLOCK REPORT
 # SRAM clk1 onto the core_clk port net
@@ -91,7 +102,7 @@ fi
 
 # FLOORPLAN
 # Capture flop into the keep-out
-if edit_db check_floorplan << 'EOF'
+if edit_db check_floorplan 3_3_place_gp.odb << 'EOF'
 read_db $::env(GOOD_DB)
 set block [ord::get_db_block]
 set side [expr { [[$block getDieArea] yMax] / 5 }]
@@ -99,13 +110,107 @@ set side [expr { [[$block getDieArea] yMax] / 5 }]
 write_db $::env(BAD_DB)
 EOF
 then
-    status=0
-    env PLACED_DB="$out/check_floorplan/bad.odb" \
-        openroad -no_init -exit scripts/check_floorplan.tcl > "$out/check_floorplan/check.log" 2>&1 || status=$?
+    floorplan_check check_floorplan
     verdict check_floorplan $status '^FAIL: [0-9]+ check\(s\) failed$' \
         '^FAIL: instance u_lane0\.u_capture\.capture_hsync\$_DFF_PN0_ lies in the keep-out$'
 else
     not_made check_floorplan
+fi
+
+# 0.5 mm2 of buf_16 in the east column, six points of the core less the keep-out
+if edit_db utilization_high 3_3_place_gp.odb << 'EOF'
+read_db $::env(GOOD_DB)
+set block [ord::get_db_block]
+set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set count [expr { int(ceil(0.5e6 * $dbu * $dbu / ([$master getWidth] * double([$master getHeight])))) }]
+lassign [list [expr { 1800 * $dbu }] [expr { 1900 * $dbu }]] x y
+for { set index 0 } { $index < $count } { incr index } {
+  set inst [odb::dbInst_create $block $master "bad_inputs_fill_$index"]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+puts "added $count [$master getName]"
+write_db $::env(BAD_DB)
+EOF
+then
+    floorplan_check utilization_high
+    verdict utilization_high $status '^FAIL: [0-9]+ check\(s\) failed$' \
+        '^FAIL: utilization is [0-9.]+%, outside [0-9.]+ to [0-9.]+% for the placed block$'
+else
+    not_made utilization_high
+fi
+
+# 0.25 mm2 of logic cells removed, three points
+if edit_db utilization_low 3_3_place_gp.odb << 'EOF'
+read_db $::env(GOOD_DB)
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set removed 0
+set count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] || ![regexp {__(nand|nor|a2|o2|xor|xnor|mux)} [$master getName]] } {
+    continue
+  }
+  set removed [expr { $removed + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu }]
+  odb::dbInst_destroy $inst
+  incr count
+  if { $removed >= 0.25e6 } {
+    break
+  }
+}
+puts "removed $count cells, [format %.0f $removed] um2"
+if { $removed < 0.25e6 } {
+  error "only [format %.0f $removed] um2 of logic found"
+}
+write_db $::env(BAD_DB)
+EOF
+then
+    floorplan_check utilization_low
+    verdict utilization_low $status '^FAIL: [0-9]+ check\(s\) failed$' \
+        '^FAIL: utilization is [0-9.]+%, outside [0-9.]+ to [0-9.]+% for the placed block$'
+else
+    not_made utilization_low
+fi
+
+# Scan input of chain 2's hundredth flop moved onto chain 5, behind its fiftieth flop
+if edit_db scan_chains 3_3_place_gp.odb << 'EOF'
+read_db $::env(GOOD_DB)
+set block [ord::get_db_block]
+proc chain_flops { chain count } {
+  set net [[$::block findBTerm "scan_in\[$chain\]"] getNet]
+  set flops {}
+  while { [llength $flops] < $count } {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] && [[$iterm getMTerm] getName] == "SCD" } {
+        set next [$iterm getInst]
+      }
+    }
+    if { $next == "" } {
+      error "chain $chain has no SCD pin on [$net getName]"
+    }
+    lappend flops $next
+    set net [[$next findITerm Q] getNet]
+  }
+  return $flops
+}
+set moved [lindex [chain_flops 2 100] end]
+set host [lindex [chain_flops 5 50] end]
+set pin [$moved findITerm SCD]
+$pin disconnect
+$pin connect [[$host findITerm Q] getNet]
+puts "[$moved getName]/SCD now behind [$host getName]"
+write_db $::env(BAD_DB)
+EOF
+then
+    floorplan_check scan_chains
+    verdict scan_chains $status '^FAIL: [0-9]+ check\(s\) failed$' \
+        '^FAIL: chain 2 stops at .* after 99 flops, not at scan_out\[2\]$' \
+        '^FAIL: chain 5 forks at .* after 50 flops, not at scan_out\[5\]$'
+else
+    not_made scan_chains
 fi
 
 # FOUR-STATE

@@ -1,8 +1,14 @@
 set project [file normalize [file join [file dirname [info script]] ..]]
-if { ![info exists ::env(PLACED_DB)] } {
-  puts "FAIL: PLACED_DB names no database"
+if { ![info exists ::env(DB)] } {
+  puts "FAIL: DB names no database"
   exit 1
 }
+# The stage picks the utilization bound: the globally placed database or the routed block.
+if { ![info exists ::env(STAGE)] || $::env(STAGE) ni {placed routed} } {
+  puts "FAIL: STAGE must be placed or routed"
+  exit 1
+}
+set stage $::env(STAGE)
 set failures 0
 proc fail { message } {
   puts "FAIL: $message"
@@ -26,7 +32,7 @@ foreach {name allowed} {MIN_ROUTING_LAYER met1 MAX_ROUTING_LAYER met4 MIN_CLK_RO
   }
 }
 
-read_db $::env(PLACED_DB)
+read_db $::env(DB)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
@@ -42,6 +48,18 @@ if { [$block getMaxRoutingLayer] != $top_signal_level } {
 }
 if { [$block getMinRoutingLayer] != [[$tech findLayer met1] getRoutingLevel] } {
   fail "the database routes signals from routing level [$block getMinRoutingLayer], not met1"
+}
+
+# STAGE
+set routed 0
+foreach net [$block getNets] {
+  if { [$net getSigType] ni {POWER GROUND} && [$net getWire] != "NULL" } {
+    set routed 1
+    break
+  }
+}
+if { $routed != ($stage == "routed") } {
+  fail "the database is [expr { $routed ? "routed" : "not routed" }], but STAGE is $stage"
 }
 
 # PLL KEEP-OUT
@@ -277,6 +295,133 @@ foreach net [$block getNets] {
   }
 }
 
+# SCAN CHAINS
+# Each chain is followed from scan_in[k] along SCD pins and lockup latches, through any
+# buffer, inverter or delay cell that repair put on the way, until it reaches a port.
+proc output_net { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+proc chain_sinks { start } {
+  set found {}
+  set pending [list $start]
+  while { [llength $pending] > 0 } {
+    set net [lindex $pending end]
+    set pending [lreplace $pending end end]
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] == "OUTPUT" && [string match {scan_out*} [$bterm getName]] } {
+        lappend found [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if { $pin == "SCD" } {
+        lappend found [list flop $inst]
+      } elseif { [regexp {__dlxtn_} $master] && $pin == "D" } {
+        lappend found [list lockup $inst]
+      } elseif { [regexp {__(buf|clkbuf|inv|clkinv|clkinvlp|dlygate4sd[0-9]|dlymetal6s[0-9]s|clkdlybuf4s[0-9]+)_[0-9]+$} $master] } {
+        set next [output_net $inst]
+        if { $next != "NULL" } {
+          lappend pending $next
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { [regexp {^sky130_fd_sc_hd__s(e)?df} $master] } {
+    incr scan_flops
+  } elseif { [regexp {^sky130_fd_sc_hd__e?df} $master] } {
+    fail "flop [$inst getName] ($master) is not a scan flop"
+  }
+}
+
+set chain_count 8
+set lengths {}
+set lockup_count 0
+for { set chain 0 } { $chain < $chain_count } { incr chain } {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  if { $port == "NULL" || [$port getNet] == "NULL" } {
+    fail "chain $chain has no scan_in\[$chain\] net"
+    lappend lengths 0
+    continue
+  }
+  set net [$port getNet]
+  set last "scan_in\[$chain\]"
+  set length 0
+  set lockups 0
+  set ending ""
+  while { $ending == "" } {
+    set sinks [chain_sinks $net]
+    if { [llength $sinks] != 1 } {
+      set names {}
+      foreach sink $sinks {
+        lassign $sink kind object
+        lappend names [expr { $kind == "port" ? $object : [$object getName] }]
+      }
+      set ending [expr { [llength $sinks] == 0 ? "stops at $last" : "forks at $last into [join $names {, }]" }]
+      break
+    }
+    lassign [lindex $sinks 0] kind object
+    if { $kind == "port" } {
+      set ending [expr { $object == "scan_out\[$chain\]" ? "ok" : "ends on $object" }]
+      break
+    }
+    set name [$object getName]
+    if { [info exists chain_of($name)] } {
+      set ending "reaches $name a second time (chain $chain_of($name))"
+      break
+    }
+    set chain_of($name) $chain
+    set last $name
+    if { $kind == "flop" } {
+      incr length
+      set net [[$object findITerm Q] getNet]
+    } else {
+      incr lockups
+      set net [output_net $object]
+    }
+    if { $net == "NULL" } {
+      set ending "stops at $last, whose output is not connected"
+    }
+  }
+  puts "chain $chain: $length flops, $lockups lockup latches"
+  if { $ending != "ok" } {
+    fail "chain $chain $ending after $length flops, not at scan_out\[$chain\]"
+  }
+  lappend lengths $length
+  incr lockup_count $lockups
+}
+
+# The stitching cuts the placement order into chains of one length, and the last chain
+# takes the rest.
+set chained [tcl::mathop::+ {*}$lengths]
+set full [expr { ($scan_flops + $chain_count - 1) / $chain_count }]
+for { set chain 0 } { $chain < $chain_count } { incr chain } {
+  set expected [expr { $chain < $chain_count - 1 ? $full : $scan_flops - ($chain_count - 1) * $full }]
+  if { [lindex $lengths $chain] != $expected } {
+    fail "chain $chain has [lindex $lengths $chain] flops, not $expected of $scan_flops scan flops"
+  }
+}
+if { $chained != $scan_flops } {
+  fail "the chains hold $chained of $scan_flops scan flops"
+}
+puts "chains: $chain_count, $chained of $scan_flops scan flops, $lockup_count lockup latches"
+
 # UTILIZATION
 # Cells with taps, without fill and decap, plus the macros, over the core less the keep-out.
 set cell_area 0
@@ -293,23 +438,17 @@ set free_area [expr { [$core dx] * double([$core dy]) - $overlap_x * double($ove
 set utilization [expr { 100.0 * ($cell_area + $macro_area) / $free_area }]
 puts [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core less keep-out %.0f um2)" $utilization \
   [expr { $cell_area / $dbu / $dbu }] [expr { $macro_area / $dbu / $dbu }] [expr { $free_area / $dbu / $dbu }]]
-# The outline is derived from the routed cell area, so the target is judged on a routed
-# database. Placement comes before the tree, hold buffers and routing repairs.
-set routed 0
-foreach net [$block getNets] {
-  if { [$net getSigType] ni {POWER GROUND} && [$net getWire] != "NULL" } {
-    set routed 1
-    break
-  }
-}
-if { !$routed } {
-  puts "utilization target not judged: the database is not routed"
-} elseif { abs($utilization - 45.0) > 2.0 } {
-  fail [format "utilization is %.1f%%, not within 45 +- 2%%" $utilization]
+
+# The stages after global placement add up to 2 points, so the placed block gets the wider
+# band of the specification (Floorplan).
+set bounds [dict create placed {41.0 47.0} routed {43.0 47.0}]
+lassign [dict get $bounds $stage] low high
+if { $utilization < $low || $utilization > $high } {
+  fail [format "utilization is %.1f%%, outside %.1f to %.1f%% for the %s block" $utilization $low $high $stage]
 }
 
 if { $failures > 0 } {
   puts "FAIL: $failures check(s) failed"
   exit 1
 }
-puts "PASS: floorplan, keep-out, SRAM rows, pins, layers[expr { $routed ? " and utilization" : "" }]"
+puts "PASS: $stage block, keep-out, SRAM rows, pins, layers, scan chains and utilization"

@@ -42,7 +42,7 @@ check clock_report "clock_report: PASS" env DB="$results/6_final.odb" SPEF_SS="$
     openroad -no_init -exit scripts/clock_report.tcl
 check lane_report "lane_report: PASS" env DB="$results/6_final.odb" SPEF_SS="$spef_ss" SPEF_FF="$spef_ff" \
     openroad -no_init -exit scripts/lane_report.tcl
-check floorplan "^PASS" env PLACED_DB="$results/6_final.odb" openroad -no_init -exit scripts/check_floorplan.tcl
+check floorplan "^PASS" env DB="$results/6_final.odb" STAGE=routed openroad -no_init -exit scripts/check_floorplan.tcl
 check four_state "four_state: PASS" scripts/four_state.sh
 check scan_shift "scan_shift: PASS" env OUT="$out/scan" scripts/scan_shift.sh "$results/6_final.odb"
 
