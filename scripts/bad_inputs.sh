@@ -214,41 +214,44 @@ else
 fi
 
 # FOUR-STATE
-mkdir -p "$out/four_state"
-rm -f "$out/four_state/bad.v"
-
-# RTL netlist as the check writes it
-kit=$PDK_ROOT/sky130A/libs.ref
-files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-if yosys -q -l "$out/four_state/yosys.log" -p "
-        read_liberty -lib $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
-        read_liberty -lib $kit/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
-        read_slang $files --top bev_compositor
-        hierarchy -top bev_compositor
-        proc
-        write_verilog -noattr $out/four_state/rtl.v" > /dev/null 2>&1 &&
-
-    # The asynchronous reset is taken off irq_status, which leaves irq unknown once its enable
-    # is written. Removing it from irq or out_valid would not do, because the clocks run during
-    # reset and their first edge loads those registers from defined inputs.
-    awk '
-        /^  always @\(posedge .* , negedge .*\)$/ { header = $0; next }
-        header != "" && index($0, ") \\u_global_regs.irq_status  <= ") > 0 {
-            sub(/ , negedge .*\)$/, " )", header)
-            print header
-            getline
-            sub(/else /, "")
-            print
-            edits++
-            header = ""
-            next
-        }
-        header != "" { print header; header = "" }
-        { print }
-        END { exit edits != 1 }' "$out/four_state/rtl.v" > "$out/four_state/bad.v"
+# The reset is taken off every irq_status flop of the clock-tree netlist, which leaves irq
+# unknown once its enable is written. Removing it from irq or out_valid would not do, because
+# the clocks run during reset and their first edge loads those registers from defined inputs.
+if edit_db four_state << 'EOF'
+read_db $::env(GOOD_DB)
+set block [ord::get_db_block]
+set plain [[ord::get_db] findMaster sky130_fd_sc_hd__sdfxtp_1]
+set count 0
+foreach inst [$block getInsts] {
+  if { ![string match {u_global_regs.irq_status*} [$inst getName]] || ![regexp {__sdfrtp_} [[$inst getMaster] getName]] } {
+    continue
+  }
+  set name [$inst getName]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getNet] != "NULL" && [[$iterm getMTerm] getName] != "RESET_B" } {
+      dict set nets [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+  }
+  lassign [$inst getLocation] x y
+  odb::dbInst_destroy $inst
+  set flop [odb::dbInst_create $block $plain $name]
+  $flop setLocation $x $y
+  $flop setPlacementStatus PLACED
+  dict for {pin net} $nets {
+    [$flop findITerm $pin] connect $net
+  }
+  incr count
+}
+puts "$count irq_status flops without reset"
+if { $count == 0 } {
+  error "no irq_status reset flop found"
+}
+write_db $::env(BAD_DB)
+EOF
 then
     status=0
-    OUT=$out/four_state/run scripts/four_state.sh "$out/four_state/bad.v" > "$out/four_state/check.log" 2>&1 || status=$?
+    OUT=$out/four_state/run scripts/four_state.sh "$out/four_state/bad.odb" > "$out/four_state/check.log" 2>&1 || status=$?
     verdict four_state $status '^four_state: FAIL' 'irq, cam_fsync is [01xz]*x[01xz]{4}$'
 else
     not_made four_state

@@ -98,7 +98,9 @@ module four_state_tb;
 
   // UNKNOWN OUTPUTS
   // Outputs are sampled midway between integer nanoseconds once both resets have been low
-  // for 100 ns, which covers two edges of every clock.
+  // for 100 ns, which covers two edges of every clock. A data output is judged only while it
+  // is valid. scan_out is valid in test mode alone, which this run holds low, and in a netlist
+  // it carries the last flop of each chain, most of which have no reset.
   integer failures = 0;
   integer samples = 0;
   integer beats = 0;
@@ -121,9 +123,6 @@ module four_state_tb;
     forever begin
       if ((^{out_valid, apb_pready, apb_pslverr, irq, cam_fsync}) === 1'bx) begin
         report_unknown("out_valid, apb_pready, apb_pslverr, irq, cam_fsync", {56'd0, out_valid, apb_pready, apb_pslverr, irq, cam_fsync});
-      end
-      if ((^scan_out) === 1'bx) begin
-        report_unknown("scan_out", {56'd0, scan_out});
       end
       if (out_valid === 1'b1) begin
         if ((^out_data) === 1'bx) begin
