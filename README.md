@@ -89,18 +89,34 @@ The test command is
     make test
 
 It runs the reference model's checks, the sign-off command's function checks (lock,
-design, bench, mutants and coverage), and the four-state run, and ends with one count line.
+design, bench, mutants and coverage), and the four-state run on the RTL, and ends with one
+count line.
 `SIGNOFF_CORES=N` limits the sign-off command's simulations to N CPUs.
 
 CI (`.ci/run`) installs what it uses and then runs two jobs side by side, each with its own
 log in `build/ci/`. The function job (`function.log`) runs `make test` and then `make
 mutant-proofs`. The flow job (`flow.log`) runs `make ci-flow`: synthesis, floorplan and
-global placement with their checks (unconstrained endpoints, constraints that match
-nothing, illegal macros, unconnected supplies, and `scripts/check_floorplan.tcl` for
-utilization, keep-out, pin sides, macro orientation and routing layers), and the early
-sign-off run on the placed database. CI prints each job's exit status and time, and the
-last lines of a failed job's log, and fails when either job fails. The flow keeps its 8
-threads, and the function job gets the rest of the CPUs, but at least three. On commit 1ffdb01, with
+global placement, two checks of the globally placed database, and the early sign-off run
+on it. The first check fails on an unconstrained endpoint, a constraint that matches
+nothing, an illegal macro or an unconnected supply. The second, `scripts/check_floorplan.tcl`
+(alone as `make floorplan-check`), holds the database and `flow/config.mk` to the floorplan
+and scan targets:
+
+- signals on met1 to met4, in the settings and in the database
+- no row, cell or wire in the PLL keep-out, which a hard placement blockage and a routing
+  obstruction on every layer cover
+- the nine SRAMs fixed, in their rows, in MX (rows 0 and 2) or R0
+- every one of the 218 signal pins on its edge, within its span, on met2 or met3
+- eight scan chains, each from `scan_in[k]` through scan flops and lockup latches to
+  `scan_out[k]`, every flop a scan flop in exactly one chain, and the lengths of the
+  stitching's cut (seven chains of one length, the last with the rest)
+- utilization within 41 to 47%, the band for the globally placed block (specification,
+  Floorplan)
+
+Its chain and utilization lines are copied into `flow.log`. CI prints each job's exit
+status and time, and the last lines of a failed job's log, and fails when either job
+fails. The flow keeps its 8 threads, and the function job gets the rest of the CPUs, but
+at least three. On commit 1ffdb01, with
 7 CPUs beside run 11's detailed routing, CI passed in 18 minutes 48 seconds (function job
 15 minutes 25 seconds, flow job 18 minutes 48 seconds); on commit 87e6fd3, alone on the
 15-CPU machine, in 19 minutes 17 seconds (function job 13 minutes 4 seconds on 7 CPUs, flow
@@ -125,20 +141,37 @@ delay cells that hold repair had stacked on paths with less than 0.3 ns of setup
 where at least 0.25 ns of hold remains. It legalizes only new and resized cells and routes
 their nets again, each routing attempt in a session of its own. It never resizes, splits,
 twins or buffers a clock net: a clock pin over its limit is reported and left to the tree
-stage, where the fix belongs. `make signoff` builds to GDS, runs the whole sign-off and then
-the project's own checks (`scripts/own_checks.sh`: clock report, lane report, floorplan,
-four-state and scan shift). `make bad-inputs` runs each own check on a bad input that it
-must fail, and `make mutant-proofs` proves the two mutants that the bench cannot kill
-equivalent to the design (CI runs it). Point `build/` at a scratch folder first if the
-checkout is small.
+stage, where the fix belongs. Point `build/` at a scratch folder first if the checkout is
+small.
+
+`make signoff` builds to GDS, runs the whole sign-off and then the project's own checks
+(`scripts/own_checks.sh`), each on the final database that sign-off judges, and prints
+which design each check ran on:
+
+| Own check | Design | Fails on |
+|---|---|---|
+| `clock_report` | `6_final.odb` with sign-off's SPEF at ss and ff | clock insertion or skew over its target |
+| `lane_report` | `6_final.odb` with sign-off's SPEF at ss and ff | a lane's capture spread over 0.8 ns |
+| `floorplan` | `6_final.odb`, as the routed block | any item of the CI check above, and utilization outside 43 to 47% |
+| `four_state` | the netlist that OpenROAD writes from `6_final.odb`, less the physical-only cells, with the kit's cell models and the run-time SRAM copy | a control output unknown after reset, or no verdict within 120 s of simulation |
+| `scan_shift` | the shift cone of the netlist written from `6_final.odb` | a chain that does not flush |
+
+The four-state run of `make test` and CI simulates the RTL as Yosys writes it instead.
+`make bad-inputs` runs each own check once on a bad copy of the clock-tree database (for the
+four-state run, every irq_status flop without its reset), and the floorplan check on bad
+copies of the globally placed database (a cell in the keep-out, 0.5 mm2 of cells added,
+0.25 mm2 of logic removed, one scan input moved onto another chain). Each must fail. `make
+mutant-proofs` proves the two mutants that the bench cannot kill equivalent to the design
+(CI runs it).
 
 The sign-off command judges everything that it checks. Where the project adds checks of its
 own (clock insertion and skew, camera capture spread, utilization over the core less the
 keep-out, the four-state run and the scan shift simulation), their misses stand in
 `signoff/pending` under keys without a colon. Known weaknesses of the own checks: the
 four-state run misses a register without reset whose next value does not depend on its own
-state, since the clocks run during reset; current density in the grid is judged by no check
-(specification, Static drop).
+state, since the clocks run during reset, and it never judges `scan_out`, which is valid
+only in test mode and carries the state of each chain's last flop; current density in the
+grid is judged by no check (specification, Static drop).
 
 `make handoff` writes the hand-off views (GDS, LEF, Liberty for both modes at ss, tt and ff,
 SPEF, SDC, netlist, pin order and lane report) from the final routed database into
