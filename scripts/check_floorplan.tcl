@@ -310,9 +310,14 @@ proc output_net { inst } {
 proc chain_sinks { start } {
   set found {}
   set pending [list $start]
+  set seen [dict create]
   while { [llength $pending] > 0 } {
     set net [lindex $pending end]
     set pending [lreplace $pending end end]
+    if { [dict exists $seen [$net getName]] } {
+      continue
+    }
+    dict set seen [$net getName] 1
     foreach bterm [$net getBTerms] {
       if { [$bterm getIoType] == "OUTPUT" && [string match {scan_out*} [$bterm getName]] } {
         lappend found [list port [$bterm getName]]
@@ -396,7 +401,7 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
       set net [output_net $object]
     }
     if { $net == "NULL" } {
-      set ending "stops at $last, whose output is not connected"
+      set ending "stops at $last (output not connected)"
     }
   }
   puts "chain $chain: $length flops, $lockups lockup latches"
