@@ -141,7 +141,7 @@ else
     not_made utilization_high
 fi
 
-# 0.25 mm2 of logic cells removed, three points
+# 0.3 mm2 of logic gates removed (no flop, latch, clock gate, buffer or tap), 3.6 points
 if edit_db utilization_low 3_3_place_gp.odb << 'EOF'
 read_db $::env(GOOD_DB)
 set block [ord::get_db_block]
@@ -150,19 +150,19 @@ set removed 0
 set count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if { [$master isBlock] || ![regexp {__(nand|nor|a2|o2|xor|xnor|mux)} [$master getName]] } {
+  if { [$master isBlock] || [regexp {__(tapvpwrvgnd|s?e?df|dlx|s?dlclkp|conb|buf|clkbuf|inv|clkinv|dly|clkdly)} [$master getName]] } {
     continue
   }
   set removed [expr { $removed + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu }]
   odb::dbInst_destroy $inst
   incr count
-  if { $removed >= 0.25e6 } {
+  if { $removed >= 0.3e6 } {
     break
   }
 }
 puts "removed $count cells, [format %.0f $removed] um2"
-if { $removed < 0.25e6 } {
-  error "only [format %.0f $removed] um2 of logic found"
+if { $removed < 0.3e6 } {
+  error "only [format %.0f $removed] um2 of logic gates found"
 }
 write_db $::env(BAD_DB)
 EOF

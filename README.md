@@ -160,7 +160,7 @@ The four-state run of `make test` and CI simulates the RTL as Yosys writes it in
 `make bad-inputs` runs each own check once on a bad copy of the clock-tree database (for the
 four-state run, every irq_status flop without its reset), and the floorplan check on bad
 copies of the globally placed database (a cell in the keep-out, 0.5 mm2 of cells added,
-0.25 mm2 of logic removed, one scan input moved onto another chain). Each must fail. `make
+0.3 mm2 of logic gates removed, one scan input moved onto another chain). Each must fail. `make
 mutant-proofs` proves the two mutants that the bench cannot kill equivalent to the design
 (CI runs it).
 
