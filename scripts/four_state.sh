@@ -36,9 +36,10 @@ grep -q 'parameter VERBOSE = 0 ;' "$out/sram.v" || fail "the SRAM model no longe
 # every SystemVerilog form in it. A database is simulated as the netlist that OpenROAD writes
 # from it, less the physical-only cells. A netlist gets a unit delay on every flop and latch,
 # so that registers behind the zero-delay clock buffers and gates sample the old value.
-rm -f "$out/rtl.v" "$out/netlist.v" "$out/four_state.vvp" "$out/four_state.log"
+rm -f "$out/four_state.vvp" "$out/four_state.log"
 case "$input" in
     "")
+        rm -f "$out/rtl.v"
         command -v yosys > /dev/null || fail "yosys is not installed"
         files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') ||
             fail "cannot read the RTL file list from design.json"
@@ -56,6 +57,7 @@ case "$input" in
     *.odb)
         [ -f "$input" ] || fail "no database $input"
         command -v openroad > /dev/null || fail "openroad is not installed"
+        rm -f "$out/netlist.v"
         cat > "$out/netlist.tcl" << 'EOF'
 read_db $::env(FOUR_STATE_DB)
 set physical {}
