@@ -26,7 +26,27 @@ report, where the core tree reads 4.234 ns of insertion and 1.084 ns of skew at 
 ## Releases
 
 Each release is named by the commit of the run that backs it. A release is made only from a
-run that the rule above signs off; 1.1 is not released yet.
+run that the rule above signs off; 1.1 and 1.2 are not released yet.
+
+### 1.2, commit f5876ea: not released
+
+Two RTL repairs, each with a bench run that failed before it and passes after it:
+
+- Seam clear under back-pressure. A seam beat that would clear its corner now waits at the
+  head of its queue while the other unit of the corner still holds a beat of an older frame
+  number, so the beats of two frames never leave interleaved for one corner and each corner
+  is cleared once per frame (interface, Seams and Frames). The held head takes its turn of
+  the round robin with an empty output cycle, which keeps the hold off the grant path, and
+  the arbiter registers the lane reset bits that reach it from the register block. Runs
+  `seam_stall` (corner 0 at one, two and four pipelines) and `seam_corners` (every corner in
+  both orders).
+- Result FIFO depth. The homography unit's result FIFO has 9, 6 and 5 entries with four, two
+  and one reciprocal pipelines (specification, Rates), so every unit keeps one pixel per two
+  cycles at the shortest lines that the interface states (8, 16 and 24 pixels). Four
+  pipelines had 8 entries and one pipeline 4. Run `rate` and the rate bench (`make rate`).
+
+The ECO also buffers an output port over its slew limit. Run 13 (`runs/r13_clean_run.rst`)
+is the whole run of this release.
 
 ### 1.1, commit f024681: not released
 
@@ -89,8 +109,12 @@ The test command is
     make test
 
 It runs the reference model's checks, the sign-off command's function checks (lock,
-design, bench, mutants and coverage), and the four-state run on the RTL, and ends with one
-count line.
+design, bench, mutants and coverage), the four-state run on the RTL and the rate bench of
+the result FIFO depths (`make rate`), and ends with one count line. The sign-off command's
+bench builds the default configuration (one reciprocal pipeline) only. The `seam_stall`,
+`seam_corners` and `rate` runs also pass at two and four pipelines, in copies of the
+checkout whose `RECIP_PIPES` default is edited by hand (`signoff run ... --only bench`);
+CI does not run them so.
 `SIGNOFF_CORES=N` limits the sign-off command's simulations to N CPUs.
 
 CI (`.ci/run`) installs what it uses and then runs two jobs side by side, each with its own
