@@ -254,8 +254,8 @@ deselection during shift. That is 0.161 mm2, or 1.9 points of the 8.335 mm2 of t
 outline. Run 4 carried 4,729 hold buffers and the antenna diodes of its flow, against 1,190
 hold buffers in run 12, so we take 2 points as the most that the later stages add and none
 as the least. A globally placed block outside 41 to 47% therefore cannot reach the routed
-band, and CI fails it. Run 13 reads 42.9% at global placement and 43.3% after the
-placement repair.
+band, and CI fails it. Run 13a (the first start of run 13) read 42.9% at global placement and 43.3%
+after the placement repair.
 
 - PLL keep-out: 0 to 760 in x and y, a fifth of the west edge, with placement and routing
   blocked on every layer and no grid.

@@ -61,7 +61,8 @@ Stages
      - SYNTH_CELLS cells
    * - placement
      - 21 min 36 s (global placement 13 min 52 s)
-     - 42.9% at global placement and 43.3% after repair (own floorplan check's definition)
+     - 43.0% at global placement (own floorplan check); 8 chains of 1,777 and 1,778 flops,
+       14,223 scan flops, 5 lockup latches
    * - tree stage
      - 15 min 9 s
      - core_clk 3.675 ns of insertion and 0.449 ns of skew at ss, 1.524 and 0.222 ns at ff
