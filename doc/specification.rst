@@ -214,8 +214,8 @@ keeps running (the far side of the host bridge, and the core side of a lane in s
 it is synchronized on assertion too and acts as a synchronous clear, so that the running
 side never samples flops while they clear. The host bridge uses a level request and
 acknowledge for the same reason: a request that falls because its side was reset starts
-nothing on the other side. The minimum lengths in the interface note follow from the
-slowest clock each reset must clear. The apb_clk side of core_rst_n needs two apb_clk
+nothing on the other side. The minimum lengths in the interface note count edges of
+core_clk and apb_clk at their rated rates, and for a soft reset of the lane's own PCLK. The apb_clk side of core_rst_n needs two apb_clk
 edges to assert and one to clear (60 ns), and the core must still be held when it does,
 so 200 ns leaves a factor of three.
 
