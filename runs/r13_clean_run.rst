@@ -41,11 +41,15 @@ The clone was started three times. Each start wiped the clone and its build.
      - the end
      -
 
-Between the ECO and the sign-off recipe the clone was moved on to commit RUN_COMMIT
-(``git pull --ff-only``). Those commits change the testbench, its cases, the mutant proofs,
-the own checks and the documents, and no input of a flow stage, so make kept every stage.
-The sign-off run and the own checks therefore ran with the testbench and own checks of
-RUN_COMMIT on the layout of f5876ea.
+During detailed routing and the ECO the clone was moved on with ``git pull --ff-only``, last
+to commit 445a110. Those commits change the testbench, its cases, the mutant proofs, the own
+checks and the documents, and no input of a flow stage (make hashes each stage's inputs when
+the stage starts), so every stage of run 13 ran on the RTL and flow of f5876ea.
+
+Run 13 did not reach sign-off. The ECO was routing its fourth round when the session's time
+ran out, and the run was stopped with it. No sign-off verdict, own check or hand-off view of
+this layout exists. The figures below are the flow's own and the project's scripts on the
+stage databases.
 
 Stages
 ------
@@ -58,7 +62,7 @@ Stages
      - Result
    * - synthesis, floorplan
      - 2 min 14 s, 1 min 43 s
-     - SYNTH_CELLS cells
+     - 85,597 cells from synthesis (run 12: 88,857)
    * - placement
      - 21 min 36 s (global placement 13 min 52 s)
      - 43.0% at global placement (own floorplan check); 8 chains of 1,777 and 1,778 flops,
@@ -76,16 +80,95 @@ Stages
    * - detailed routing
      - 61 min
      - 0 violations
-   * - ECO
-     - ECO_TIME
-     - ECO_RESULT
-   * - GDS
-     - GDS_TIME
-     -
-   * - sign-off
-     - SIGNOFF_TIME
-     - see below
+   * - ECO, round 1
+     - 47 min (four routing attempts, each freeing one more cell without an access point)
+     - reads 2,298 pins over 0.43 ns or their capacitance limit, 30 of them on clock nets
+       (left alone), setup -1.010 ns, hold +0.113 ns (OpenRCX at ss and ff, flow SDC); 72
+       nets split; 683 new or changed cells
+   * - ECO, rounds 2 to 4
+     - 30, 31 and 4 min (round 4's routing was cut off)
+     - read 218, 43 and 28 pins (23 of them on clock nets each time), setup -1.099, -1.100
+       and -1.100 ns, hold +0.113 ns; 66, 13 and 9 new or changed cells
 
 Global routing and detailed routing ran while two other jobs shared CPUs 12 and 13 (a
 formal proof and a mutant run), which explains part of their time against run 12 (13 and
-36 min).
+36 min). From ECO round 3 a CI run shared CPUs 12 to 14, and from round 4 the run was held
+to CPUs 0 to 7.
+
+Clock tree
+----------
+
+``scripts/clock_report.tcl``, core_clk insertion and skew in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run and stage
+     - ss
+     - ff
+   * - run 12, final block (sign-off SPEF)
+     - 4.234 and 1.084
+     - 1.597 and 0.402
+   * - run 13, tree stage (placement estimates)
+     - 3.675 and 0.449
+     - 1.524 and 0.222
+   * - run 13, routed block before the ECO (the ECO's OpenRCX SPEF)
+     - 3.832 and 0.793
+     - 1.446 and 0.262
+
+The camera trees read at most 2.552 ns and 0.371 ns at ss on the routed block. The core
+tree still misses 3.5 and 0.7 ns at ss, which the pending list already holds.
+
+Global routing gave upper clock nets signal layers again, although the flow gives clock nets
+met3 to met4 (``set_routing_layers -clock``). Guides of ``5_1_grt.odb`` against each net's
+half perimeter: ``core_clk_arm5_net`` 3,354 um for 795 um (848 um of them met1 and 603 um
+met2), ``core_clk_tap1_net`` 2,239 um for 1,179 um, ``core_clk_spine3_net`` 1,876 um for
+979 um (232 um met1, 302 um met2), ``core_clk_tap2_net`` 1,333 um for 597 um (320 um met1).
+Of the upper nets, 2 of 5 taps, 2 of 5 spines, 3 of 9 arms and 4 of 36 zones carry more
+than 100 um of met1 and met2 beyond their pin stubs. The cause is still not traced (the
+global router's clock layer range, or the incremental reroutes of repair and of the
+long-net repeaters that follow it).
+
+Setup
+-----
+
+The tree stage ended at +0.007 ns and global routing at +0.002 ns on estimates (run 12:
++0.37 and +0.01 ns), and the ECO, which does not repair setup, read -1.0 to -1.1 ns with the
+flow SDC. OpenSTA on the ECO's round-1 input with its OpenRCX SPEF at ss and the ``func``
+SDC (test_mode and scan_en held at 0) gives -0.742 ns, from ``u_unit1.u_seam.stage[3]`` to
+``u_unit1.u_seam.weight[3]``::
+
+    launch clock  3.669   core_clk_zone17, core_clk_delay148 (balancing), distribution142,
+                          core_clk_delay2581 (balancing), leaf2823
+    data path    12.317   nor2, or2, then 21 buffers and long-net repeaters of about
+                          0.3 ns each across the die to the alpha store and back
+    capture clock 3.224   (16.044 - 12.820) through zone20, distribution161, leaf2865
+    slack        -0.742
+
+The path runs from unit 1's seam stage to the shared alpha store and back, and 0.445 ns of
+it is the difference between the two clock paths, whose launch side carries two balancing
+cells. The next endpoints are unit 1's other weight bits (-0.59 and -0.52 ns), the alpha
+store's read data (-0.39 ns) and unit 0's weights (-0.38 ns). Run 12 met setup at +0.080 ns
+on the same RTL for these units; why this path grew was not traced. The ECO's electrical figures at round 4 also
+show pins that sign-off's 0.5 ns would fail at ss: ``core_clk_spine1/A`` at 0.52 ns, the
+lane 3 PCLK mux input and the antenna diodes on its net at 0.57 ns, and two signal nets that
+round 3 made (0.80 ns). So run 13 would not have passed sign-off.
+
+Hold buffers
+------------
+
+``scripts/hold_buffers.tcl`` (scan data, functional data, inside paths, mixed): the tree
+stage 848 (352, 299, 136, 61), after global routing 1,263 (600, 372, 201, 90); run 12 937
+and 1,189 at the same stages.
+
+What is open
+------------
+
+- The whole run of release 1.2 to sign-off, with its own checks and hand-off views.
+- The seam weight path (above): the alpha store sits between the four seam units, and
+  neither placement nor the balanced tree keeps the round trip within a cycle. Candidates:
+  a region for the alpha store and the seam stages, no balancing cell on the launch side of
+  such paths, or a pipeline stage, which would change the RTL.
+- Clock nets on met1 and met2 at global routing (above).
+- The ECO needed four rounds and more: round 1's routing took four attempts, each stopped by
+  a pin without an access point.

@@ -2,7 +2,9 @@ Runs
 ====
 
 RTL freeze is declared at commit 49596bb, the RTL of run 4. Later RTL changes need a reason
-from a report, a review or a failing test.
+from a report, a review or a failing test. The RTL of commit f5876ea (release 1.2) changes
+the seam clear and the result FIFO depths for bench runs that failed before it (``seam_stall``
+and ``rate``).
 
 .. list-table::
    :header-rows: 1
@@ -134,3 +136,13 @@ from a report, a review or a failing test.
      - 0
      - 0 routing, DRC and LVS clean without metal fill
      - 1.083 mm2 of cells (sign-off), 42.0%
+   * - 13, release 1.2, whole run from a clean checkout (``r13_clean_run.rst``)
+     - f5876ea (RTL and flow)
+     - ECO round 4, stopped with the session; no sign-off (starts 13a and 13b stopped at the
+       tree stage and at global routing for RTL timing fixes)
+     - -1.100 (ECO's OpenRCX, flow SDC); -0.742 in ``func`` at ss
+     - 
+     - +0.113 (ff)
+     - 0
+     - 0 after detailed routing
+     - 43.0% at global placement

@@ -11,7 +11,12 @@ to the frame-store writer. The block is one flat level with nine
 <img src="runs/r12_routed.png" alt="Routed layout of run 12" width="320">
 
 The block is **not signed off**. It is signed off only when the whole run gives SIGNOFF PASS
-and every own check of the project passes. Release 1.1's latest whole run from a clean
+and every own check of the project passes. The RTL of release 1.2 (commit f5876ea) has not
+been through sign-off: its whole run (run 13, `runs/r13_clean_run.rst`) was stopped in its
+fourth ECO round, where the flow's extraction read setup at -1.100 ns, and -0.742 ns at ss in
+`func` from unit 1's seam stage through the alpha store to its weight register, with a core
+tree pin and lane 3's PCLK mux input over 0.5 ns of slew. The figures below are release
+1.1's, on the RTL before the repairs. Release 1.1's latest whole run from a clean
 checkout (run 12, `runs/r12_clean_run.rst`) gives SIGNOFF FAIL on one check, `electrical`,
 where two pins are over the SDC's 0.5 ns of slew at ss in both modes: `core_clk_arm9/A`
 (0.553 ns), at the far end of a core tree spine net that global routing took 600 um round the
@@ -46,7 +51,7 @@ Two RTL repairs, each with a bench run that failed before it and passes after it
   pipelines had 8 entries and one pipeline 4. Run `rate` and the rate bench (`make rate`).
 
 The ECO also buffers an output port over its slew limit. Run 13 (`runs/r13_clean_run.rst`)
-is the whole run of this release.
+is the whole run of this release; it did not reach sign-off (above).
 
 ### 1.1, commit f024681: not released
 
@@ -81,14 +86,15 @@ by the rule above either, although its README said so.
 ## Targets
 
 Figures come from run 12 (RTL of commit 49596bb, flow of commit f024681 from the tree stage
-on), the latest whole run of release 1.1, unless the row says otherwise. "Run N" is a record
+on), the latest whole run of release 1.1 and the latest to reach sign-off, unless the row
+says otherwise. Run 13's stage figures for release 1.2 are in its record. "Run N" is a record
 in `runs/`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | core clock | 12.82 ns at ss, hold at ff | setup +0.080 ns at ss in `func` (`out_ready` to `u_out_arbiter.out_data[27]`); hold +0.103 ns at ff (run 11: -0.018 and +0.113 ns) | run 12, sign-off |
 | camera and host clocks | 13.468 ns, 20 ns | met at every corner in both modes | run 12, sign-off |
-| throughput | at most 2.0 core cycles a pixel per unit | 2.0 | `test=workload` |
+| throughput | at most 2.0 core cycles a pixel per unit | 2.0, and no beat gap over 4 cycles at the shortest full-rate lines (24, 16 and 8 pixels at one, two and four pipelines) on the RTL of f5876ea | `test=workload`, `test=rate`, `make rate` |
 | size | planned 38,000 cells | 88,857 cells from the flow's synthesis | run 12, sign-off |
 | outline | 1.6:1, long side west, 45% utilization | 2,375 x 3,800 um (9,025,000 um2), 42.0% after routing (run 9: 44.6%) | run 12, sign-off |
 | skew | core 0.7 ns, each PCLK 0.5 ns | **missed**: core 1.084 ns at ss, 0.402 ns at ff (tree stage 0.425 ns at ss; run 11: 0.898 and 0.306 ns); PCLK at most 0.406 ns at ss and 0.151 ns at ff | run 12 extracted, `scripts/clock_report.tcl` |
