@@ -161,6 +161,17 @@ Hold buffers
 stage 848 (352, 299, 136, 61), after global routing 1,263 (600, 372, 201, 90); run 12 937
 and 1,189 at the same stages.
 
+Own checks on the ECO's third round
+-----------------------------------
+
+With no final block, three own checks ran by hand on ``5_4_eco_round3.odb`` (the routed
+block after three ECO rounds): the four-state run on the netlist that OpenROAD writes from
+it (``four_state: 7580 samples, 4 beats, 17 APB responses, 0 unknown``, PASS in 47 s), the
+floorplan check as a routed block (45.5% utilization, 8 chains with all 14,223 scan flops
+and 5 lockup latches, PASS), and the scan shift simulation through the shift cone of its
+netlist (``scan_shift: PASS 8 chains, 28960 bits checked over 5398 cycles``). The clock and
+lane reports need sign-off's SPEF and did not run.
+
 What is open
 ------------
 
