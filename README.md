@@ -151,7 +151,10 @@ at least three. On commit 1ffdb01, with
 15 minutes 25 seconds, flow job 18 minutes 48 seconds); on commit 87e6fd3, alone on the
 15-CPU machine, in 19 minutes 17 seconds (function job 13 minutes 4 seconds on 7 CPUs, flow
 job 19 minutes 17 seconds); on commit 6d7ef41, alone, in 18 minutes 12 seconds (function
-job 12 minutes 8 seconds, flow job 18 minutes 8 seconds). The flow job sets the time. Run 9's CI took 32 to 39 minutes
+job 12 minutes 8 seconds, flow job 18 minutes 8 seconds); on commit 445a110, with 3 and later
+7 CPUs beside run 13's ECO, in 34 minutes 56 seconds (function job, now with the rate bench
+and three mutant proofs, 34 minutes 56 seconds; flow job 27 minutes 49 seconds). Alone on
+the machine the flow job has set the time. Run 9's CI took 32 to 39 minutes
 with the jobs one after the other.
 
 `make place`, `make cts`, `make route`, `make eco` and `make final` carry the flow on, each
