@@ -228,15 +228,19 @@ overflowed when filled with logic.
 CI measures utilization on the globally placed database, by the definition above, before
 the placement repair, the trees, the hold buffers, the long-net repeaters and the ECO add
 their cells. Sign-off's own figure divides by the whole core and reads lower (42.0% in run
-12). The floorplan check holds the routed block to 43 to 47%. The records give one growth
-from placement to the routed block on one die, between run 2 (1.033 mm2 of cells at
-detailed placement) and run 4 (1.194 mm2 after routing), whose RTL differs only in the SRAM
-deselection during shift. That is 0.161 mm2, or 1.9 points of the 8.335 mm2 of the frozen
-outline. Run 4 carried 4,729 hold buffers and the antenna diodes of its flow, against 1,190
-hold buffers in run 12, so we take 2 points as the most that the later stages add and none
-as the least. A globally placed block outside 41 to 47% therefore cannot reach the routed
-band, and CI fails it. Run 13 reads 42.9% at global placement and 43.3% after the
-placement repair.
+12). The floorplan check holds the routed block to 43 to 47%, and the placed block gets the
+band that the growth in between allows:
+
+- Run 2 (1.033 mm2 of cells at detailed placement) and run 4 (1.194 mm2 after routing) are
+  on one die, and their RTL differs only in the SRAM deselection during shift. They grew
+  by 0.161 mm2, or 1.9 points of the 8.335 mm2 of the frozen outline, with 4,729 hold
+  buffers and the antenna diodes of that flow.
+- Run 13 grew from 43.0% at global placement to 45.4% on the routed block before the ECO
+  (2.4 points), 0.3 points of it in the placement repair and 1.4 in the tree stage.
+
+With a growth of 1.9 to 2.4 points, a globally placed block can reach the routed band only
+from 43 - 2.4 = 40.6% to 47 - 1.9 = 45.1%, and CI fails one outside it. A change to the
+flow that moves the growth out of that range needs the band derived again.
 
 - PLL keep-out: 0 to 760 in x and y, a fifth of the west edge, with placement and routing
   blocked on every layer and no grid.

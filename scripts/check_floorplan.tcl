@@ -444,9 +444,9 @@ set utilization [expr { 100.0 * ($cell_area + $macro_area) / $free_area }]
 puts [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core less keep-out %.0f um2)" $utilization \
   [expr { $cell_area / $dbu / $dbu }] [expr { $macro_area / $dbu / $dbu }] [expr { $free_area / $dbu / $dbu }]]
 
-# The stages after global placement add up to 2 points, so the placed block gets the wider
-# band of the specification (Floorplan).
-set bounds [dict create placed {41.0 47.0} routed {43.0 47.0}]
+# The stages after global placement add 1.9 to 2.4 points, so the placed block has a band of
+# its own (specification, Floorplan).
+set bounds [dict create placed {40.6 45.1} routed {43.0 47.0}]
 lassign [dict get $bounds $stage] low high
 if { $utilization < $low || $utilization > $high } {
   fail [format "utilization is %.1f%%, outside %.1f to %.1f%% for the %s block" $utilization $low $high $stage]

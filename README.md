@@ -110,8 +110,8 @@ and scan targets:
 - eight scan chains, each from `scan_in[k]` through scan flops and lockup latches to
   `scan_out[k]`, every flop a scan flop in exactly one chain, and the lengths of the
   stitching's cut (seven chains of one length, the last with the rest)
-- utilization within 41 to 47%, the band for the globally placed block (specification,
-  Floorplan)
+- utilization within 40.6 to 45.1%, the band for the globally placed block
+  (specification, Floorplan)
 
 Its chain and utilization lines are copied into `flow.log`. CI prints each job's exit
 status and time, and the last lines of a failed job's log, and fails when either job
