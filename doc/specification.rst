@@ -235,8 +235,9 @@ band that the growth in between allows:
   on one die, and their RTL differs only in the SRAM deselection during shift. They grew
   by 0.161 mm2, or 1.9 points of the 8.335 mm2 of the frozen outline, with 4,729 hold
   buffers and the antenna diodes of that flow.
-- Run 13 grew from 43.0% at global placement to 45.4% on the routed block before the ECO
-  (2.4 points), 0.3 points of it in the placement repair and 1.4 in the tree stage.
+- Run 13 grew from 43.0% at global placement to 45.4% on the routed block and 45.5% after
+  three ECO rounds (2.4 points), 0.3 points of it in the placement repair and 1.4 in the
+  tree stage.
 
 With a growth of 1.9 to 2.4 points, a globally placed block can reach the routed band only
 from 43 - 2.4 = 40.6% to 47 - 1.9 = 45.1%, and CI fails one outside it. A change to the
