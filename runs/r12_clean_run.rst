@@ -217,6 +217,10 @@ at most 0.389 ns at ff); ``floorplan``, ``four_state`` and ``scan_shift`` pass (
 of 1,743 to 1,748 flops, 5 lockup latches, 28,480 bits). ``make signoff`` exited 2 after
 12,281 s from the restart at the tree stage.
 
+The own checks of run 12's commit ran the four-state simulation on the RTL as Yosys writes
+it, not on this database, so the layout's netlist was not simulated in four states in this
+run (own checks, Build and test in the README).
+
 Lane 3's capture
 ~~~~~~~~~~~~~~~~
 

@@ -170,7 +170,12 @@ it (``four_state: 7580 samples, 4 beats, 17 APB responses, 0 unknown``, PASS in 
 floorplan check as a routed block (45.5% utilization, 8 chains with all 14,223 scan flops
 and 5 lockup latches, PASS), and the scan shift simulation through the shift cone of its
 netlist (``scan_shift: PASS 8 chains, 28960 bits checked over 5398 cycles``). The clock and
-lane reports need sign-off's SPEF and did not run.
+lane reports need sign-off's SPEF and did not run by hand. A separate run of the whole own
+check script on the same database with the ECO's round-4 SPEF read core_clk 3.794 ns and
+0.756 ns at ss (clock report FAIL), and the lane report stopped with ``cam_vsync0 reaches
+ANTENNA_652/DIODE, which is no flop clocked by cam_pclk0``: the lane report takes an
+antenna diode on a camera input net for a capture endpoint, a fault of the script that is
+not mended yet.
 
 What is open
 ------------
