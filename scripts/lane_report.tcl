@@ -75,6 +75,11 @@ foreach lane {0 1 2 3} {
         foreach data_pin $captures {
             set data_name [get_full_name $data_pin]
             set flop [get_cells -of_objects $data_pin]
+            # An antenna diode that the router put on the input net is a load without a timing
+            # check, which get_fanout lists as an endpoint; it captures nothing.
+            if {[string match *__diode_* [get_property $flop ref_name]]} {
+                continue
+            }
             set clock_pin [get_pins -of_objects $flop -filter "is_register_clock == 1"]
             if {[llength $clock_pin] != 1 || [get_name [get_property $clock_pin clocks]] ne $clock} {
                 fail "$corner: $port_name reaches $data_name, which is no flop clocked by $clock"

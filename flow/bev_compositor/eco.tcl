@@ -22,11 +22,16 @@ foreach {corner set} {slow max fast min} {
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/eco${eco_round}_electrical_before.rpt
+source $::env(BLOCK_DIR)/eco_setup.tcl
 
 # CLOCK NETS
 # The ECO leaves the clock trees alone. A clock net over a limit is a fault of the tree stage
 # and is fixed there (the ECO's twins and repeaters on clock nets took run 9's core insertion
 # from 4.6 to 5.9 ns), so its pins are reported and not counted against convergence.
+# A clock net with one load is the exception: it gets repeaters like a signal net (below).
+# Run 13's routed block had two, each over 0.5 ns at ss after three rounds: the core tree's tap
+# net to spine 1 (2,042 um of wire for 1,179 um between its pins, 0.52 ns) and lane 3's PCLK
+# from its port repeater to the test clock mux (0.57 ns with 11 antenna diodes).
 proc clock_net { net } {
   if { [$net getSigType] eq "CLOCK" } {
     return 1
@@ -65,7 +70,7 @@ proc electrical_misses { report } {
   foreach line [split [read $channel] "\n"] {
     if { [regexp {^(\S+)\s+[0-9.e-]+\s+[0-9.e-]+\s+-[0-9.e-]+ \(VIOLATED\)} $line -> pin_name] } {
       set net [pin_net $pin_name]
-      if { $net ne "NULL" && [clock_net $net] } {
+      if { $net ne "NULL" && [clock_net $net] && [llength [eco_inputs $net]] != 1 } {
         lappend clock_pins $pin_name
       } else {
         incr count
@@ -88,25 +93,36 @@ set_max_transition 0.43 [current_design]
 report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/eco${eco_round}_electrical_limits.rpt
 set_max_transition 0.5 [current_design]
 lassign [electrical_misses $::env(REPORTS_DIR)/eco${eco_round}_electrical_limits.rpt] electrical clock_pins
+# Setup is judged in func, with test_mode and scan_en held at 0 as sign-off's mode holds them.
+# The flow SDC leaves both free, and on run 13's routed block it read -1.1 ns on clock gate
+# enables in the arbiter and the alpha store that func times at over 0.5 ns.
 set setup_slack [sta::worst_slack_cmd max]
+eco_func_case 1
+set func_setup_slack [sta::worst_slack_cmd max]
+eco_func_case 0
 set hold_slack [sta::worst_slack_cmd min]
-puts [format "eco: round %d reads %d pins over 0.43 ns or their capacitance limit, setup %.3f ns, hold %.3f ns" \
-  $eco_round $electrical [expr { $setup_slack * 1e9 }] [expr { $hold_slack * 1e9 }]]
+puts [format "eco: round %d reads %d pins over 0.43 ns or their capacitance limit, setup %.3f ns in func (%.3f ns with the flow SDC), hold %.3f ns" \
+  $eco_round $electrical [expr { $func_setup_slack * 1e9 }] [expr { $setup_slack * 1e9 }] [expr { $hold_slack * 1e9 }]]
 if { [llength $clock_pins] > 0 } {
   puts "eco: [llength $clock_pins] clock tree pins over the limit, left to the tree stage: [lrange $clock_pins 0 9]"
 }
-if { $electrical == 0 && $setup_slack >= 0.05e-9 && $hold_slack >= 0.02e-9 } {
+if { $electrical == 0 && $func_setup_slack >= 0.05e-9 && $hold_slack >= 0.02e-9 } {
   file copy -force $::env(RESULTS_DIR)/$eco_input $::env(RESULTS_DIR)/5_route.odb
   puts "eco: round $eco_round finds the block clean, $eco_input is the result"
   exit
 }
-# A round repairs slew, capacitance and hold, and never setup, so with none of those left
-# another round changes nothing (run 11: rounds 4 to 6 changed no cell, with setup at
-# -0.336 ns on enable paths into cloned gates). The setup miss is left to sign-off.
-if { $electrical == 0 && $hold_slack >= 0.02e-9 } {
+# Setup is repaired only by rebuilding buffer chains (eco_setup.tcl), so with slew,
+# capacitance and hold clean and no chain left on a late path another round changes nothing
+# (run 11: rounds 4 to 6 changed no cell). The setup miss is then left to sign-off.
+set chains {}
+if { $func_setup_slack < 0.05e-9 } {
+  set chains [eco_find_chains 0.3]
+  puts "eco: [llength $chains] buffer chains on paths under 0.3 ns of setup slack in func"
+}
+if { $electrical == 0 && $hold_slack >= 0.02e-9 && [llength $chains] == 0 } {
   file copy -force $::env(RESULTS_DIR)/$eco_input $::env(RESULTS_DIR)/5_route.odb
-  puts [format "eco: round %d leaves setup at %.3f ns, which no round repairs; %s is the result" \
-    $eco_round [expr { $setup_slack * 1e9 }] $eco_input]
+  puts [format "eco: round %d leaves setup at %.3f ns in func with no buffer chain to rebuild; %s is the result" \
+    $eco_round [expr { $func_setup_slack * 1e9 }] $eco_input]
   exit
 }
 
@@ -118,6 +134,15 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+
+# LONG BUFFER CHAINS (eco_setup.tcl)
+set index 0
+set repeaters 0
+foreach chain $chains {
+  incr repeaters [eco_rebuffer_chain $block $chain eco${eco_round}_chain_$index]
+  incr index
+}
+puts "eco: [llength $chains] buffer chains rebuilt with $repeaters repeaters"
 
 # ANTENNA FAULTS LEFT BY ROUTING
 # Diodes could not hold some long nets into SRAM address pins, whose run-time LEF gives them a
@@ -233,7 +258,8 @@ foreach line [split [read $channel] "\n"] {
     }
     set iterm [sta::sta_to_db_pin $pin]
     set net [$iterm getNet]
-    if { $net ne "NULL" && [$net getFirstOutput] ne "NULL" && ![clock_net $net] } {
+    if { $net ne "NULL" && [$net getFirstOutput] ne "NULL"
+         && (![clock_net $net] || [llength [eco_inputs $net]] == 1) } {
       dict set split_nets [$net getName] $net
     }
   }
@@ -360,6 +386,7 @@ proc far_half { net loads } {
 set relocated 0
 foreach inst [$block getInsts] {
   if { [dict exists $before [$inst getName]] || [string match eco_antenna_* [$inst getName]]
+       || [string match eco*_chain_* [$inst getName]]
        || ![string match *__buf_* [[$inst getMaster] getName]] } continue
   set input_net [[$inst findITerm A] getNet]
   set output_net [[$inst findITerm X] getNet]
@@ -390,7 +417,7 @@ foreach inst [$block getInsts] {
 puts "eco: $relocated resizer buffers moved onto the routed wire"
 
 set index 0
-set diodes_removed 0
+set diodes_removed $::eco_chain_diodes
 dict for {name net} $split_nets {
   set driver [[$net getFirstOutput] getInst]
   set master [[$driver getMaster] getName]
@@ -793,9 +820,9 @@ set ::env(ECO_OUTPUT) [expr { $eco_round == $::env(ECO_ROUNDS) ? "5_route.odb" :
 # attempt starts again from the placed database in a new session, with the cells named so far
 # freed of their wires. The error names the pin only in the log, so the pin is read from there.
 # A round starts with the cells that an earlier round or attempt in this build had to free.
-# Run 7 stopped on four reset pins in turn, at about 7 minutes an attempt. A build without a
-# list of its own starts from those four (eco_free_cells.txt), whose nets are then simply
-# routed again if they stop nothing.
+# Run 7 stopped on four reset pins in turn, at about 7 minutes an attempt, and run 13's first
+# round on three more. A build without a list of its own starts from those seven
+# (eco_free_cells.txt), whose nets are then simply routed again if they stop nothing.
 set free_file $::env(RESULTS_DIR)/5_4_eco_free_cells.txt
 set free_cells {}
 foreach file [list $free_file $::env(BLOCK_DIR)/eco_free_cells.txt] {
