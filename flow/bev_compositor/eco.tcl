@@ -36,13 +36,19 @@ proc clock_net { net } {
   if { [$net getSigType] eq "CLOCK" } {
     return 1
   }
+  # A clock cell is no sign of a clock: synthesis uses clkinv and clkbuf cells as logic, and
+  # run 13's rounds left 298 such signal nets alone (_006244_ at 0.55 ns behind a clkinv_8).
+  # The timer's clocks on the driver decide.
+  set driver [$net getFirstOutput]
+  set clocks {}
+  if { $driver ne "NULL" } {
+    catch { set clocks [get_property [eco_sta_pin $driver] clocks] }
+  }
+  if { [llength $clocks] > 0 } {
+    return 1
+  }
   foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if { [$iterm isOutputSignal] && [string match {*__*clk*} [$master getName]] } {
-      return 1
-    }
-    if { [$iterm isInputSignal] && ([string match {*__clk*} [$master getName]]
-         || [lsearch -exact {CLK GATE_N clk0 clk1} [[$iterm getMTerm] getName]] >= 0) } {
+    if { [$iterm isInputSignal] && [lsearch -exact {CLK GATE_N clk0 clk1} [[$iterm getMTerm] getName]] >= 0 } {
       return 1
     }
   }
@@ -421,7 +427,7 @@ set diodes_removed $::eco_chain_diodes
 dict for {name net} $split_nets {
   set driver [[$net getFirstOutput] getInst]
   set master [[$driver getMaster] getName]
-  set clock [expr { [$net getSigType] eq "CLOCK" || [string match *__clkbuf_* $master] }]
+  set clock [clock_net $net]
   set repeater [expr { $clock ? "sky130_fd_sc_hd__clkbuf_16" : "sky130_fd_sc_hd__buf_8" }]
   set loads [net_loads $net]
   if { [llength $loads] == 0 } continue
