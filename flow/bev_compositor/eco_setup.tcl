@@ -200,8 +200,12 @@ proc eco_rebuffer_chain { block chain tag } {
     lappend xs $x
     lappend ys $y
   }
-  set spread [expr { ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-                      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu) }]
+  # a last buffer that drives only an output port keeps it
+  set spread 1e9
+  if { [llength $end_pins] > 0 } {
+    set spread [expr { ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu) }]
+  }
   set remove $chain
   if { $spread > 200.0 } {
     set remove [lrange $chain 0 end-1]
