@@ -755,9 +755,28 @@ at 0.15 ns. The hold repair uses whole delay cells, and a dlygate4sd3_1 is worth
 1.16 ns at ss: in run 12 one of lane 3's camera inputs took two where the others took one,
 and the lane's capture spread reached 1.317 ns at ss (runs, run 12).
 
-The ECO stage leaves the clock trees alone: it never resizes, twins, splits or buffers a
-clock net, and a clock pin over its slew limit is reported and left to the tree stage, where
-the fix goes and the run is redone from there.
+The ECO stage leaves the clock trees alone, with one exception. It never resizes, twins or
+buffers a clock net with more than one load, and such a pin over its slew limit is reported
+and left to the tree stage, where the fix goes and the run is redone from there. A clock net
+with one load gets clkbuf_16 repeaters along its routed wire, one each 1,200 um, as a signal
+net gets buf_8 repeaters. In run 13 two such nets missed 0.5 ns at ss after three rounds: the
+tap net to spine 1 (2,042 um of wire for 1,179 um between its pins) and lane 3's PCLK into
+its test clock mux. A net counts as a clock net by its signal type, by the clocks that the
+timer finds on its driver or by a register clock pin among its loads. A clock cell as its
+driver is no sign of a clock, since synthesis uses clkinv and clkbuf cells in logic.
+
+The ECO also repairs setup in ``func``, where sign-off judges it, with test_mode and scan_en
+at 0. The flow SDC leaves both free and then times clock gate enables that ``func`` holds
+constant (run 13: -1.1 ns there, over +0.5 ns in ``func``). Each path under 0.3 ns of setup
+slack is read for chains of two or more buffers, each driving only the next. The placement
+repair, the long-net repeaters of global routing and the ECO's own splits each buffer the
+same long nets, so a chain can hold a buffer every 150 um. A buffer costs about 0.25 ns at
+ss, and 500 um of met3 or met4 adds only a few picoseconds of RC, so the chain is removed and
+buf_12 repeaters go about 550 um apart on an L from its driver to its loads (or on the
+removed buffers' places where both Ls cross a macro). In run 13 unit 1's seam select to its
+weight register ran through 28 buffers, 9.3 ns of its 12.3 ns of data, and missed setup by
+0.70 ns after three rounds. A trial on that block rebuilt 16 chains with 53 repeaters, and
+setup on placement estimates went from -0.27 to +0.07 ns.
 
 Budgets
 -------

@@ -177,14 +177,110 @@ ANTENNA_652/DIODE, which is no flop clocked by cam_pclk0``: the lane report take
 antenna diode on a camera input net for a capture endpoint, a fault of the script that is
 not mended yet.
 
+Second ECO
+----------
+
+The first ECO stopped in round 4 with the session. The stages up to routing were kept, and the
+ECO stage was run again on ``5_3_fillcell.odb`` with three changes (commits 9e44f1b, 6e2fe64
+and 313e975, ``flow/bev_compositor/eco_setup.tcl`` and the specification, Timing repair):
+
+- Setup is repaired in ``func``. Every path that missed setup there was mostly buffers
+  (below), so each chain of two or more buffers on a path under 0.3 ns of slack is removed
+  and buf_12 repeaters go about 550 um apart on an L from its driver to its loads.
+- A clock net with one load gets clkbuf_16 repeaters like a signal net, for the tap net to
+  spine 1 and lane 3's PCLK mux input.
+- A net counts as a clock net by its signal type, the timer's clocks on its driver or a
+  register clock pin among its loads. The old test took 298 signal nets behind clkinv and
+  clkbuf cells for clock nets and left them alone, one of them at 0.55 ns.
+
+The failing paths on the first ECO's round-3 database, OpenSTA in ``func`` at ss with its
+OpenRCX SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - Slack (ns)
+     - Buffers on the path
+   * - ``u_unit1.u_seam.weight[3]``
+     - -0.703
+     - 28 (9.33 ns)
+   * - ``u_unit0.u_seam.weight[3]``
+     - -0.506
+     - 28 (8.49 ns)
+   * - ``u_alpha_store.reg_rdata[5]``
+     - -0.419
+     - 20 (5.46 ns)
+   * - ``g_recip[0].u_recip.big_sum[35]``
+     - -0.275
+     - 16 (5.45 ns)
+
+Unit 1's select net ran from x = 1,936 um east to x = 2,355 um and back west to the nibble
+mux at x = 1,409 um, through placement buffers, long-net repeaters and repair buffers in
+turn. A trial of the chain rebuild on that database (placement estimates, no routing) took
+the worst setup from -0.27 to +0.07 ns. A first trial joined the chain's antenna diodes onto
+the driver's net and left a mux2i_4 at 2.7 ns, so the rebuild now removes them.
+
+The ECO rounds, with the ECO's own extraction (OpenRCX at ss and ff), 14 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Pins over 0.43 ns or their cap
+     - Setup in ``func`` at ss (ns)
+     - Hold at ff (ns)
+     - Work
+   * - 1 (53 min)
+     - 2,317
+     - -0.742
+     - +0.113
+     - 42 chains rebuilt with 107 repeaters, 76 nets split, 793 new or changed cells
+   * - 2 (50 min, two routing attempts)
+     - 257
+     - +0.138
+     - +0.043
+     - 25 nets split, 213 new or changed cells
+   * - 3 (42 min)
+     - 149
+     - -0.104
+     - +0.104
+     - 12 chains rebuilt with 26 repeaters
+   * - 4
+     - 19
+     - -0.749
+     - +0.104
+     - 2 chains
+
+Round 3 first stopped in the chain rebuild on a chain into an output port's buffer, whose
+only load is the port (``not enough arguments to math function "max"``). Commit 313e975
+keeps such a chain's last buffer. The case stopped the script, so rounds 1 and 2 never
+reached it, and rounds 3 to 6 were run again on the round-2 database by
+``run13_eco3.sh`` in the clone's parent folder, with the commands of the ECO recipe. The
+stage's stamp was then written with the hash that make computes (checked against ``make -n``
+in the clone), and ``make signoff RECORD=--record`` went on from the kept ECO result. Round 3
+read the same figures in both starts.
+
+The rebuild has two faults, seen in rounds 2 to 4. Its repeaters on an L stack many long
+nets in one gcell column: ``eco1_chain_2_net_0`` spans 517 um between its pins and was
+routed with 2,413 um. Where both Ls cross a macro, the repeaters go on the removed buffers'
+places without one by the driver, so an SRAM output drives up to 1 mm. Round 2 split those
+nets again, and round 4's -0.749 ns is the alpha store's read of bit 12 through 13 buffers
+ahead of round 1's repeaters. Both faults are left in the script that ran, for the record,
+and listed below.
+
 What is open
 ------------
 
-- The whole run of release 1.2 to sign-off, with its own checks and hand-off views.
-- The seam weight path (above): the alpha store sits between the four seam units, and
-  neither placement nor the balanced tree keeps the round trip within a cycle. Candidates:
-  a region for the alpha store and the seam stages, no balancing cell on the launch side of
-  such paths, or a pipeline stage, which would change the RTL.
+- The chain rebuild's two faults (above): repeaters by the driver in every case, and Ls
+  spread over several columns or taken from the global route.
+- The cause of the chains in the flow: the placement repair, the long-net repeaters of
+  global routing and the ECO's splits each buffer the same nets. The seam weight path's
+  two crossings to the alpha store stay (the nibble mux sits by the alpha store's output
+  register), but with one repeater every 500 um they fit in the cycle.
+- The camera capture spread at ss: every capture input has one or two dlygate4sd3_1 hold
+  cells (about 1.16 ns each at ss), and the first ECO's round-3 database spread lanes 0, 2
+  and 3 by 0.813, 0.827 and 0.891 ns (0.21 to 0.26 ns at ff).
 - Clock nets on met1 and met2 at global routing (above).
 - The ECO needed four rounds and more: round 1's routing took four attempts, each stopped by
   a pin without an access point.
