@@ -755,6 +755,9 @@ at 0.15 ns. The hold repair uses whole delay cells, and a dlygate4sd3_1 is worth
 1.16 ns at ss: in run 12 one of lane 3's camera inputs took two where the others took one,
 and the lane's capture spread reached 1.317 ns at ss (runs, run 12).
 
+ECO
+~~~
+
 The ECO stage leaves the clock trees alone, with one exception. It never resizes, twins or
 buffers a clock net with more than one load, and such a pin over its slew limit is reported
 and left to the tree stage, where the fix goes and the run is redone from there. A clock net

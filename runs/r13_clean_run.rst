@@ -182,7 +182,7 @@ Second ECO
 
 The first ECO stopped in round 4 with the session. The stages up to routing were kept, and the
 ECO stage was run again on ``5_3_fillcell.odb`` with three changes (commits 9e44f1b, 6e2fe64
-and 313e975, ``flow/bev_compositor/eco_setup.tcl`` and the specification, Timing repair):
+and 313e975, ``flow/bev_compositor/eco_setup.tcl`` and the specification, Clock tree, ECO):
 
 - Setup is repaired in ``func``. Every path that missed setup there was mostly buffers
   (below), so each chain of two or more buffers on a path under 0.3 ns of slack is removed
