@@ -269,8 +269,28 @@ nets again, and round 4's -0.749 ns is the alpha store's read of bit 12 through 
 ahead of round 1's repeaters. Both faults are left in the script that ran, for the record,
 and listed below.
 
+Rounds 5 and 6 read 10 and 3 pins, setup +0.166 and -0.519 ns in ``func``; round 6 wrote its
+result unchecked, as the last round does. GDS and the whole sign-off run followed
+(``make signoff RECORD=--record``, 13,412 s from round 3 on, DRC 3,941 s):
+
+::
+
+    FAIL  antenna      net58894 on met1 at u_unit1_u_sampler_u_cg_desc_u_cell_clone4/GATE (ratio 469.24, at most 400.00)
+    FAIL  electrical   capacitance: 3 pins over; worst u_alpha_store.u_ram.u_macro/dout0[12] 88.16 fF (at most 27.56)
+    FAIL  slack        setup/func/ss_100C_1v60: -0.32193 ns, dout0[12] to u_alpha_store.reg_rdata[12]; 1 of 31369 endpoints
+    FAIL  clocks       slew/func/tt_025C_1v80: 178.81 ps (at most 150), u_unit3.u_regs.g_coef[3].coef[11]/CLK; 4 of 14228 pins
+    SIGNOFF FAIL bev_compositor (not signed off): 24 passed; failed: antenna, slack, clocks, electrical
+
+Own checks on the same block: ``clock_report`` FAIL, ``lane_report`` FAIL, ``floorplan``,
+``four_state`` and ``scan_shift`` PASS. The electrical and slack misses are the alpha SRAM's
+read outputs, which the rebuild's old-places fault left driving long wires. The antenna net
+was reported by the ECO in every round (``not a macro pin, left to the report``). The cause of
+the four clock pins over 150 ps at tt was not read.
+
 What is open
 ------------
+
+- Sign-off of release 1.2: SIGNOFF FAIL above.
 
 - The chain rebuild's two faults (above): repeaters by the driver in every case, and Ls
   spread over several columns or taken from the global route.

@@ -16,7 +16,10 @@ been through sign-off: its whole run (run 13, `runs/r13_clean_run.rst`) was stop
 fourth ECO round, where the flow's extraction read setup at -1.100 ns, and -0.742 ns at ss in
 `func` from unit 1's seam stage through the alpha store to its weight register, with a core
 tree pin and lane 3's PCLK mux input over 0.5 ns of slew. A second ECO on run 13's routed
-block, which rebuilds the buffer chains on those paths, is recorded in the same file. The figures below are release
+block, which rebuilds the buffer chains on those paths, gave SIGNOFF FAIL on antenna (one
+net), electrical and slack (three alpha SRAM outputs over their capacitance limit, setup
+-0.322 ns on one of them) and clocks (4 register clock pins over 150 ps at tt), with the own
+clock and lane reports failing; it is recorded in the same file. The figures below are release
 1.1's, on the RTL before the repairs. Release 1.1's latest whole run from a clean
 checkout (run 12, `runs/r12_clean_run.rst`) gives SIGNOFF FAIL on one check, `electrical`,
 where two pins are over the SDC's 0.5 ns of slew at ss in both modes: `core_clk_arm9/A`
