@@ -17,6 +17,7 @@ source $::env(BLOCK_DIR)/eco_setup.tcl
 # - a clock gate drives its registers over too much wire: 4 registers of unit 3's coefficient 3
 #   behind a sdlclkp_4 with 248 um of wire read 179 ps of clock slew at tt, where the limit is
 #   150 ps.
+# The project's lane report also failed there: lanes 2 and 3 spread 0.83 and 0.89 ns at ss.
 # Each rule below takes every net of its kind, not only the ones named. Unchanged cells keep
 # their places and wires; the round routes the nets that it touched, repairs antennas and fills,
 # and writes 5_route.odb.
@@ -45,6 +46,14 @@ file delete $::env(ECO_TYPICAL_OUT)
 exec openroad -no_init -exit $::env(BLOCK_DIR)/eco_last_typical.tcl > $::env(LOG_DIR)/5_5_last_typical.log 2>@1
 if { ![file exists $::env(ECO_TYPICAL_OUT)] } {
   error "eco_last: the tt session wrote no clock slew list, see $::env(LOG_DIR)/5_5_last_typical.log"
+}
+set ::env(ECO_LANES_DB) $::env(RESULTS_DIR)/5_4_eco.odb
+set ::env(ECO_LANES_SPEF) $::env(RESULTS_DIR)/5_5_last_slow.spef
+set ::env(ECO_LANES_OUT) $::env(RESULTS_DIR)/5_5_last_lane_bits.txt
+file delete $::env(ECO_LANES_OUT)
+exec openroad -no_init -exit $::env(BLOCK_DIR)/eco_last_lanes.tcl > $::env(LOG_DIR)/5_5_last_lanes.log 2>@1
+if { ![file exists $::env(ECO_LANES_OUT)] } {
+  error "eco_last: the lane session wrote no list, see $::env(LOG_DIR)/5_5_last_lanes.log"
 }
 
 proc report_state { tag } {
@@ -199,11 +208,43 @@ foreach line $slow_clocks {
   insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -net $sta_net \
     -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
     -buffer_name eco_last_clock_$index -net_name eco_last_clock_net_$index
-  [$block findNet eco_last_clock_net_$index] setSigType CLOCK
+  set buffer [$block findInst eco_last_clock_$index]
+  if { $buffer eq "NULL" } {
+    error "eco_last: clock buffer eco_last_clock_$index not found after insertion"
+  }
+  foreach pin {A X} {
+    [[$buffer findITerm $pin] getNet] setSigType CLOCK
+  }
   puts [format "eco_last: clock net %s, %.3f ns at tt behind %s, a clkbuf_8 beside the driver" $name $slew [$driver getName]]
   incr index
 }
 puts "eco_last: [llength $slow_clocks] clock nets over 0.14 ns at tt"
+
+# CAMERA CAPTURE SPREAD
+# Within a lane, data minus PCLK arrival at the capture flops may spread 0.8 ns at ss and at ff.
+# Run 13's lanes 2 and 3 spread 0.83 and 0.89 ns at ss: lane 2's data bits came 0.6 ns before
+# its syncs, lane 3's syncs 0.5 ns before its data, each group behind whole dlygate4sd3_1 hold
+# cells of about 1.16 ns at ss. In a lane over 0.70 ns, each bit more than 0.60 ns under the
+# lane's latest (eco_last_lanes.tcl) gets a dlygate4sd1_1 beside its capture flop: about 0.36 ns
+# at ss and 0.12 ns at ff, so a late bit gains hold margin and keeps over 0.6 ns of setup
+# (capture budget: -1.1 to +1.5 ns).
+set channel [open $::env(ECO_LANES_OUT)]
+set lane_bits [split [read -nonewline $channel] "\n"]
+close $channel
+foreach line $lane_bits {
+  lassign $line pin_name lane low high
+  set pin [get_pins -quiet [string map {"[" "\\[" "]" "\\]"} $pin_name]]
+  if { [llength $pin] != 1 } {
+    error "eco_last: capture pin $pin_name not found"
+  }
+  lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+  insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd1_1 -load_pins $pin \
+    -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+    -buffer_name eco_last_lane_$index -net_name eco_last_lane_net_$index
+  puts [format "eco_last: lane %d, %s from %+.3f to %+.3f ns at ss, a dlygate4sd1_1 ahead of it" $lane $pin_name $low $high]
+  incr index
+}
+puts "eco_last: [llength $lane_bits] capture bits delayed"
 
 # HOLD
 # The clock buffers move their registers' clock later; hold is repaired with a small margin for
