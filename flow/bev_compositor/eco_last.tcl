@@ -208,9 +208,10 @@ foreach line $slow_clocks {
   insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -net $sta_net \
     -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
     -buffer_name eco_last_clock_$index -net_name eco_last_clock_net_$index
-  set buffer [$block findInst eco_last_clock_$index]
-  if { $buffer eq "NULL" } {
-    error "eco_last: clock buffer eco_last_clock_$index not found after insertion"
+  # insert_buffer appends a number to the names that it is given; the buffer now drives the net
+  set buffer [[[$block findNet $name] getFirstOutput] getInst]
+  if { ![string match eco_last_clock_* [$buffer getName]] } {
+    error "eco_last: clock net $name is driven by [$buffer getName] after the insertion"
   }
   foreach pin {A X} {
     [[$buffer findITerm $pin] getNet] setSigType CLOCK
