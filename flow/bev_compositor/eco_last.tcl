@@ -123,6 +123,196 @@ proc beside_macro_pin { iterm } {
 
 set index 0
 
+# LATE PATHS
+# Every path under 0.1 ns of setup slack in func is read for runs of buffers, each driving only
+# the next cell, as the ECO stage's chain rebuild reads them, but with the repeaters of earlier
+# rounds counted too. On run 13's ECO result the one failing path, the alpha SRAM's dout0[12]
+# to u_alpha_store.reg_rdata[12], ran through 15 buffers: the splits of rounds 5 and 6 and the
+# chains of rounds 1 and 4 each took their places from the wire of the round before, which ran
+# three times east and west along the macro's bottom edge before it turned north to the
+# register, 1.5 mm away (5.0 ns of buffers and wire, -0.322 ns).
+# A run is removed and rebuilt along the shortest of these routes that crosses no macro: the
+# two Ls from the driver to the loads, and for each macro a detour past either of its sides
+# (three legs). A macro output pin starts the route just outside the macro edge. buf_12
+# repeaters go on the route, the first 40 um from the start and then one each 500 um. A last
+# buffer whose loads spread over more than 200 um stays and drives them.
+proc last_buffer { inst } {
+  if { ![string match *__buf_* [[$inst getMaster] getName]] || [string match hold* [$inst getName]] } {
+    return 0
+  }
+  set in [[$inst findITerm A] getNet]
+  set out [[$inst findITerm X] getNet]
+  return [expr { $in ne "NULL" && $out ne "NULL" && [$in getSigType] ne "CLOCK" && [$out getSigType] ne "CLOCK" }]
+}
+
+proc last_runs { margin } {
+  eco_func_case 1
+  set runs {}
+  set taken [dict create]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+                      -slack_max $margin] {
+    set cells {}
+    foreach pin [[$path_end path] pins] {
+      if { [$pin is_driver] && [$pin instance] ne "NULL" } {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if { $inst ne "NULL" } {
+          lappend cells $inst
+        }
+      }
+    }
+    set run {}
+    foreach inst [concat [lreverse $cells] NULL] {
+      set member [expr { $inst ne "NULL" && [last_buffer $inst] && ![dict exists $taken [$inst getName]] }]
+      if { $member } {
+        lappend run $inst
+      }
+      set ends [expr { !$member || [llength [eco_inputs [[$inst findITerm X] getNet]]] != 1 }]
+      if { $ends } {
+        if { [llength $run] >= 2 } {
+          lappend runs [list [get_full_name [$path_end pin]] [get_property $path_end slack] $run]
+          foreach buffer $run {
+            dict set taken [$buffer getName] 1
+          }
+        }
+        set run {}
+      }
+    }
+  }
+  eco_func_case 0
+  return $runs
+}
+
+# whether the segment between two points (dbu) passes through a macro
+proc crosses_macro { ax ay bx by } {
+  foreach box $::eco_macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if { max($ax, $bx) > $x0 && min($ax, $bx) < $x1 && max($ay, $by) > $y0 && min($ay, $by) < $y1 } {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc route_length { route } {
+  set length 0.0
+  foreach a [lrange $route 0 end-1] b [lrange $route 1 end] {
+    set length [expr { $length + abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1]) }]
+  }
+  return $length
+}
+
+# the point at distance d along a route of points
+proc route_at { route d } {
+  foreach a [lrange $route 0 end-1] b [lrange $route 1 end] {
+    set leg [expr { abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1]) }]
+    if { $d <= $leg && $leg > 0 } {
+      set f [expr { $d / double($leg) }]
+      return [list [expr { [lindex $a 0] + ([lindex $b 0] - [lindex $a 0]) * $f }] \
+                   [expr { [lindex $a 1] + ([lindex $b 1] - [lindex $a 1]) * $f }]]
+    }
+    set d [expr { $d - $leg }]
+  }
+  return [lindex $route end]
+}
+
+proc rebuild_run { block run tag } {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set last [lindex $run end]
+  set end_pins [eco_inputs [[$last findITerm X] getNet]]
+  set xs [lmap iterm $end_pins { lindex [eco_iterm_xy $iterm] 0 }]
+  set ys [lmap iterm $end_pins { lindex [eco_iterm_xy $iterm] 1 }]
+  set remove $run
+  if { [llength $end_pins] == 0 || ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+       + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu) > 200.0 } {
+    set remove [lrange $run 0 end-1]
+    set end_pins [list [$last findITerm A]]
+  }
+  if { [llength $remove] < 2 } {
+    return 0
+  }
+  set driver [[[[lindex $remove 0] findITerm A] getNet] getFirstOutput]
+  if { $driver eq "NULL" } {
+    puts "eco_last: run from [[lindex $remove 0] getName] has no driving cell, left as it is"
+    return 0
+  }
+  if { [[[$driver getInst] getMaster] isBlock] } {
+    lassign [beside_macro_pin $driver] sx sy
+    set sx [expr { $sx * $dbu }]
+    set sy [expr { $sy * $dbu }]
+  } else {
+    lassign [eco_iterm_xy $driver] sx sy
+  }
+  set ex 0.0
+  set ey 0.0
+  foreach iterm $end_pins {
+    lassign [eco_iterm_xy $iterm] x y
+    set ex [expr { $ex + $x / double([llength $end_pins]) }]
+    set ey [expr { $ey + $y / double([llength $end_pins]) }]
+  }
+  set candidates [list [list [list $sx $sy] [list $ex $sy] [list $ex $ey]] \
+                       [list [list $sx $sy] [list $sx $ey] [list $ex $ey]]]
+  set halo [expr { 20 * $dbu }]
+  foreach box $::eco_macro_boxes {
+    lassign $box x0 y0 x1 y1
+    foreach xd [list [expr { $x0 - $halo }] [expr { $x1 + $halo }]] {
+      lappend candidates [list [list $sx $sy] [list $xd $sy] [list $xd $ey] [list $ex $ey]]
+    }
+    foreach yd [list [expr { $y0 - $halo }] [expr { $y1 + $halo }]] {
+      lappend candidates [list [list $sx $sy] [list $sx $yd] [list $ex $yd] [list $ex $ey]]
+    }
+  }
+  set best {}
+  set best_length 1e18
+  foreach route $candidates {
+    set clear 1
+    foreach a [lrange $route 0 end-1] b [lrange $route 1 end] {
+      if { [crosses_macro {*}$a {*}$b] } {
+        set clear 0
+      }
+    }
+    set length [route_length $route]
+    if { $clear && $length < $best_length } {
+      set best $route
+      set best_length $length
+    }
+  }
+  set names [lmap inst $remove { $inst getName }]
+  if { [llength $best] == 0 } {
+    puts "eco_last: no route clear of the macros for the run [lindex $names 0] ... [lindex $names end], left as it is"
+    return 0
+  }
+  set places {}
+  for { set d [expr { 40.0 * $dbu }] } { $d < $best_length - 100.0 * $dbu || [llength $places] == 0 } { set d [expr { $d + 500.0 * $dbu }] } {
+    lappend places [route_at $best [expr { min($d, $best_length / 2.0) }]]
+  }
+  foreach inst $remove {
+    eco_join_buffer $block $inst
+  }
+  set pins [lmap iterm $end_pins { eco_sta_pin $iterm }]
+  for { set k [expr { [llength $places] - 1 }] } { $k >= 0 } { incr k -1 } {
+    lassign [lindex $places $k] x y
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_12 -load_pins $pins \
+      -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+      -buffer_name ${tag}_${k}_ -net_name ${tag}_net_${k}_
+    set repeater [[[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getFirstOutput] getInst]
+    set pins [eco_sta_pin [$repeater findITerm A]]
+  }
+  puts [format "eco_last: run of %d buffers (%s ... %s) rebuilt over a route of %.0f um with %d buf_12 (%s)" \
+    [llength $remove] [lindex $names 0] [lindex $names end] [expr { $best_length / double($dbu) }] [llength $places] \
+    [join [lmap point $best { format "(%.0f, %.0f)" [expr { [lindex $point 0] / double($dbu) }] [expr { [lindex $point 1] / double($dbu) }] }] " - "]]
+  return [llength $places]
+}
+
+set runs [last_runs 0.1]
+set repeaters 0
+foreach entry $runs {
+  lassign $entry endpoint slack run
+  puts [format "eco_last: %s at %.3f ns, a run of %d buffers" $endpoint $slack [llength $run]]
+  incr repeaters [rebuild_run $block $run eco_last_run_$index]
+  incr index
+}
+puts "eco_last: [llength $runs] buffer runs on paths under 0.1 ns in func, $repeaters repeaters"
+
 # SRAM OUTPUT PINS
 # An SRAM output that drives more than 150 um of wire gets a buf_8 just outside the macro edge
 # at the pin, which then drives all its loads. On run 13's ECO result the other SRAM outputs
@@ -301,6 +491,28 @@ dict for {name net} $touched {
 }
 global_route -end_incremental
 puts "eco_last: [dict size $touched] nets routed again"
+
+# The router's antenna repair names a new diode after the count of diodes in the block, so the
+# diodes that the rebuilt runs lost leave gaps that stop it (the ECO stage's note on run 7).
+# The diodes that stay are numbered again from 1.
+if { $::eco_chain_diodes > 0 } {
+  set diodes {}
+  foreach inst [$block getInsts] {
+    if { [regexp {^ANTENNA_(\d+)$} [$inst getName] -> number] } {
+      lappend diodes [list $number $inst]
+    }
+  }
+  set diodes [lsort -integer -index 0 $diodes]
+  foreach diode $diodes {
+    [lindex $diode 1] rename ANTENNA_renumbered_[lindex $diode 0]
+  }
+  set number 0
+  foreach diode $diodes {
+    incr number
+    [lindex $diode 1] rename ANTENNA_$number
+  }
+  puts "eco_last: $::eco_chain_diodes antenna diodes removed, $number numbered again"
+}
 orfs_write_db $::env(RESULTS_DIR)/5_5_last_placed.odb
 
 # Detailed routing, antenna repair and fill run in a session of their own (eco_last_route.tcl).
