@@ -6,9 +6,9 @@ block is one flat hard macro on sky130hd with nine SRAMs inside. The interface n
 (Interface of bev_compositor) gives its behaviour, and the specification gives its
 floorplan and clocking.
 
-Figures below come from run 12, the whole run from a clean checkout on the frozen RTL at
-the outline of 2,375 x 3,800 um, and from ``make handoff`` on its routed database in the
-same checkout, unless they name another run. What is signed off and what is not says
+Figures below come from run 13, the whole run of release 1.2 (RTL of commit f5876ea, last
+ECO of commit 25e4c62) at the outline of 2,375 x 3,800 um, and from ``make handoff`` on its
+routed database in the same clone, unless they name another run. What is signed off and what is not says
 which checks the block passes.
 
 Hand-off views
@@ -101,7 +101,7 @@ least half of that uncertainty for the clock. It lies well above the error that 
 format itself brings, which is the interpolation of the output tables between seven
 loads.
 
-Results on run 12's views (the bad inputs were run on run 4's views):
+Results on run 13's views (the bad inputs were run on run 4's views):
 
 .. list-table::
    :header-rows: 1
@@ -116,7 +116,7 @@ Results on run 12's views (the bad inputs were run on run 4's views):
      - PASS, 218 pins
      - FAIL on ``out_valid`` and ``out_ready`` swapped
    * - timing views
-     - PASS for all six, at most 1.5 ps apart
+     - PASS for all six, at most 1.8 ps apart
      - FAIL on the ff view checked as the ss view, up to 5.4 ns apart
 
 Known limits of the views and their checks:
@@ -153,7 +153,7 @@ The block synchronizes every crossing itself.
 
 The timing views give each clock's latency from its pin to the block's registers as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. These are the values in the
-``func`` views of run 12 (rising edge, without the derates, see SRAM view and derates):
+``func`` views of run 13 (rising edge, without the derates, see SRAM view and derates):
 
 .. list-table::
    :header-rows: 1
@@ -162,31 +162,31 @@ The timing views give each clock's latency from its pin to the block's registers
      - ss_100C_1v60 (ns)
      - ff_n40C_1v95 (ns)
    * - ``core_clk``
-     - 2.726 to 3.757
-     - 1.029 to 1.412
+     - 2.594 to 3.617
+     - 1.005 to 1.383
    * - ``cam_pclk0``
-     - 2.114 to 2.500
-     - 0.776 to 0.920
+     - 2.003 to 2.352
+     - 0.750 to 0.892
    * - ``cam_pclk1``
-     - 1.553 to 1.765
-     - 0.575 to 0.661
+     - 1.739 to 1.818
+     - 0.647 to 0.682
    * - ``cam_pclk2``
-     - 1.529 to 1.780
-     - 0.565 to 0.667
+     - 1.581 to 1.748
+     - 0.591 to 0.653
    * - ``cam_pclk3``
-     - 1.782 to 2.019
-     - 0.658 to 0.756
+     - 1.667 to 1.994
+     - 0.627 to 0.749
    * - ``apb_clk``
-     - 1.230 to 1.252
-     - 0.460 to 0.470
+     - 1.242 to 1.268
+     - 0.463 to 0.475
 
-Run 11's views gave ``core_clk`` 2.747 to 3.602 ns at ss and 1.065 to 1.357 ns at ff, and
-run 9's 2.396 to 5.481 and 0.899 to 2.044 ns, with the ECO's clock repeaters on the core
-tree; release 1.1's ECO leaves the tree alone. Every camera and host clock now has a buffer
-by its pin, which moves lanes 0 to 2 and ``apb_clk`` later than in run 11 (lane 3 had one). The views'
-latest core_clk figure at ss (3.757 ns) lies under the project's clock report (4.234 ns),
-because the report keeps the mode SDC's 5% derate and the SDC's driving cell at the pin,
-and the views carry neither.
+Run 12's views gave ``core_clk`` 2.726 to 3.757 ns at ss and 1.029 to 1.412 ns at ff, run
+11's 2.747 to 3.602 and 1.065 to 1.357 ns, and run 9's 2.396 to 5.481 and 0.899 to 2.044 ns,
+with the ECO's clock repeaters on the core tree. Since release 1.1 the ECO leaves multi-load
+clock nets alone; run 13's last ECO put a clkbuf_8 behind three clock gates. Every camera and
+host clock has a buffer by its pin. The views' latest core_clk figure at ss (3.617 ns) lies
+under the project's clock report (4.087 ns), because the report keeps the mode SDC's 5%
+derate and the SDC's driving cell at the pin, and the views carry neither.
 
 In ``shift`` the views give ``core_clk`` 2.311 to 4.166 ns at ss and 0.867 to 1.554 ns at
 ff.
@@ -272,9 +272,10 @@ The camera inputs are captured on the lane's own PCLK by flops placed next to th
 Data and syncs must be valid at the block pins from 2.2 ns before to 1.2 ns after the
 rising PCLK edge, which leaves the board and the pad ring the rest of the period. The lane
 report gives the window that the block itself uses, per lane, at ss and ff. The report of
-run 12's hand-off gives a spread of 1.317 ns at ss on lane 3, over the 0.8 ns target (one
-input took a second 1.16 ns hold cell), at most 0.265 ns at ss on lanes 0 to 2, and at most
-0.389 ns at ff; run 11's gave at most 0.267 ns at ss.
+run 13's hand-off gives at most 0.562 ns at ss (lane 1) and 0.164 ns at ff, within the 0.8 ns
+target. Before its last ECO, lanes 2 and 3 spread 0.827 and 0.890 ns at ss; the last ECO put a
+dlygate4sd1_1 ahead of the ten early capture flops of those lanes. Run 12's gave 1.317 ns at
+ss on lane 3.
 
 Resets
 ------
@@ -366,10 +367,10 @@ on top of the 5% on every other cell and net that the mode SDCs set.
 
 The OpenSTA in this OpenROAD (26Q2) leaves ``set_timing_derate`` out of
 ``write_timing_model``, so the timing views carry neither the 5% nor the SRAM's 10%. The
-view check shows it: the views agree with the routed block timed without derates to 1.5
+view check shows it: the views agree with the routed block timed without derates to 1.8
 ps, while the block's own slack with the derates is lower at the five checked ports by up
-to 0.458 ns at ss and 0.160 ns at ff in run 12 (run 11: 0.465 and 0.162 ns; run 9: 0.396
-and 0.138 ns). Until the
+to 0.434 ns at ss and 0.151 ns at ff in run 13 (run 12: 0.458 and 0.160 ns; run 11: 0.465
+and 0.162 ns). Until the
 views carry the derates, the chip must time the block's ports flat, from the netlist and
 SPEF with the block's derates, or take the check's figures as margin.
 
@@ -377,20 +378,18 @@ What is signed off and what is not
 ----------------------------------
 
 The block is signed off only when the whole run gives SIGNOFF PASS and every own check of
-the project passes. It is not signed off: run 12's whole sign-off run, from a clean
-checkout, gave SIGNOFF FAIL. Its ``electrical`` check finds two pins over the SDC's 0.5 ns
-slew limit at ss in both modes: ``core_clk_arm9/A`` at 0.553 ns, at the far end of a core
-tree spine net that global routing took round the east column, and the ``irq`` output port
-at 0.501 ns with the load that the limits set. The other 27 checks that ran pass (setup at
-ss by +0.080 ns, hold at ff by +0.103 ns, DRC, LVS, antennas, IR drop, clocks, structure,
-equivalence, crossings). Two own checks fail (``signoff/pending``): the clock report finds
-4.234 and 1.084 ns of core_clk insertion and skew at ss against the specification's 3.5 and
-0.7 ns, and the lane report finds lane 3's capture spread at 1.317 ns at ss against 0.8 ns.
-Run 11 failed ``electrical`` on 98 pins and ``slack`` by 0.018 ns. Release 1.0 (run 9)
-passed the sign-off command but failed the clock report, with 5.857 and 3.239 ns. Not signed off by any check: metal density (no fill
+the project passes. It is not signed off: run 13's whole sign-off run gave SIGNOFF PASS with
+28 checks (setup at ss by +0.190 ns, hold at ff by +0.104 ns, DRC, LVS, antennas, IR drop,
+clocks, electrical, structure, equivalence, crossings), but one own check fails
+(``signoff/pending``): the clock report finds 4.087 and 1.073 ns of core_clk insertion and
+skew at ss against the specification's 3.5 and 0.7 ns. The lane report, the floorplan check,
+the four-state run on the final netlist and the scan shift pass. Run 13's stages were run
+from three commits on one RTL (run 13 record). Run 12 (release 1.1) failed ``electrical`` on
+two pins, and release 1.0 (run 9) passed the sign-off command but failed the clock report,
+with 5.857 and 3.239 ns. Not signed off by any check: metal density (no fill
 is drawn, and sign-off's DRC does not check density), the SRAM's own timing and power, which
 exist only as the typical view (SRAM view and derates), current density in the grid, and the
-derates in the timing views. The views above are written from run 12's database and pass
+derates in the timing views. The views above are written from run 13's database and pass
 their own checks. The hand-off's own extraction sets the kit's typical cut resistances, as
 sign-off's does.
 

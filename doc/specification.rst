@@ -781,6 +781,28 @@ weight register ran through 28 buffers, 9.3 ns of its 12.3 ns of data, and misse
 0.70 ns after three rounds. A trial on that block rebuilt 16 chains with 53 repeaters, and
 setup on placement estimates went from -0.27 to +0.07 ns.
 
+The chain rebuild has two faults (runs, run 13): its Ls stack long nets in one column, and
+where both Ls cross a macro it puts the repeaters on the removed buffers' places with none by
+the driver. A last ECO stage (``flow/bev_compositor/eco_last.tcl``, ``make eco_last``) follows
+the rounds with one round of named repairs on their result, each rule taking every net of its
+kind:
+
+- a run of buffers on a path under 0.1 ns of setup slack in ``func``, the repeaters of earlier
+  rounds included, is rebuilt with buf_12 repeaters 500 um apart on the shortest route that
+  crosses no macro: either L, or a three-leg detour past a side of a macro; a macro output
+  starts the route just outside the macro edge;
+- an SRAM output that drives more than 150 um of routed wire gets a buf_8 outside the macro
+  edge at the pin;
+- a pin with an antenna fault gets a buf_2 beside it that drives only that pin;
+- a clock net whose register clock pins read over 0.14 ns at tt (nominal extraction, in a
+  session of its own) gets a clkbuf_8 beside its driver;
+- in a lane whose capture spreads over 0.70 ns at ss (slow corner alone, as the lane report
+  reads it), each bit more than 0.60 ns under the lane's latest gets a dlygate4sd1_1 (about
+  0.36 ns at ss, 0.12 ns at ff) beside its capture flop.
+
+It then repairs hold to 0.03 ns, legalizes only the new cells, routes their nets, repairs
+antennas and fills.
+
 Budgets
 -------
 

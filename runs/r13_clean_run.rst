@@ -44,12 +44,14 @@ The clone was started three times. Each start wiped the clone and its build.
 During detailed routing and the ECO the clone was moved on with ``git pull --ff-only``, last
 to commit 445a110. Those commits change the testbench, its cases, the mutant proofs, the own
 checks and the documents, and no input of a flow stage (make hashes each stage's inputs when
-the stage starts), so every stage of run 13 ran on the RTL and flow of f5876ea.
+the stage starts), so every stage up to routing ran on the RTL and flow of f5876ea. The ECO
+and the last ECO ran on the commits named in their sections, on the same RTL.
 
-Run 13 did not reach sign-off. The ECO was routing its fourth round when the session's time
-ran out, and the run was stopped with it. No sign-off verdict, own check or hand-off view of
-this layout exists. The figures below are the flow's own and the project's scripts on the
-stage databases.
+The ECO's first start was routing its fourth round when a session's time ran out, and the
+run was stopped with it. The sections Second ECO and Last ECO carry the run to sign-off:
+SIGNOFF PASS with 28 checks, with the own clock report failing (Last ECO). The figures up to
+the section Own checks on the ECO's third round are the flow's own and the project's scripts
+on the stage databases.
 
 Stages
 ------
@@ -287,20 +289,105 @@ read outputs, which the rebuild's old-places fault left driving long wires. The 
 was reported by the ECO in every round (``not a macro pin, left to the report``). The cause of
 the four clock pins over 150 ps at tt was not read.
 
+Last ECO
+--------
+
+The four sign-off misses above, and the lane report's, came from a few nets each, so a last
+ECO stage (``flow/bev_compositor/eco_last.tcl``, commits b3aa44e to 25e4c62; specification,
+Clock tree, ECO) was added after the rounds. The ECO recipe now keeps its result as
+``5_4_eco.odb``; in the clone the round-6 result ``5_route.odb`` was copied to that name,
+make kept every stage to the ECO (its hash unchanged), and ``make signoff RECORD=--record``
+ran the last ECO, GDS, sign-off and the own checks (``run13_last.sh`` in the clone's parent
+folder, 14 threads on CPUs 0 to 13, 5,832 s in all; the last ECO 26 minutes, DRC 3,092 s).
+The clone was at 25e4c62, whose changes since 313e975 are the last ECO, the ECO recipe's
+result name and documents.
+
+What the failing nets were, on ``5_4_eco.odb`` with the last ECO's own OpenRCX extraction:
+
+- ``dout0[12]`` to ``u_alpha_store.reg_rdata[12]`` (-0.322 ns): 14 buffers from rounds 1, 4,
+  5 and 6. Each round took its repeaters' places from the wire of the round before, which ran
+  three times east and west along the alpha SRAM's bottom edge before it turned north. The
+  read data registers stand 800 to 1,700 um north of the macro (y = 1,537 to 2,103 um; the
+  macro spans y = 343 to 760 um).
+- The antenna net at the clock gate's GATE pin carried 24 diodes from the rounds' antenna
+  repair, about 10 to 20 um from the pin, none on the met1 piece that breaks the rule.
+- The four registers over 150 ps at tt hang on a sdlclkp_4 clone that drives 248 um of wire,
+  fed at 183 ps from a clkbuf_16 with 24 loads over 404 um. At tt, 15 register clock pins on
+  three gated nets read over 0.14 ns.
+- Lanes 2 and 3: lane 2's data bits reached their flops 0.6 ns before its syncs, lane 3's syncs
+  0.5 ns before its data.
+
+The last ECO's log (``5_5_last.log``):
+
+::
+
+    eco_last: before, setup -0.322 ns and hold 0.104 ns in func
+    eco_last: run of 14 buffers (eco6_split_0_162886 ... eco1_chain_11_362421) rebuilt over a route of 2087 um with 4 buf_12 ((1113, 335) - (1546, 335) - (1546, 1854) - (1410, 1854))
+    eco_last: 2 SRAM outputs buffered
+    eco_last: 1 antenna faults
+    eco_last: 3 clock nets over 0.14 ns at tt
+    eco_last: 10 capture bits delayed
+    eco_last: 20 new or changed cells
+    eco_last: placed, setup 0.190 ns and hold 0.073 ns in func
+    eco_last: 37 nets routed again
+
+Hold repair found nothing to do. Detailed routing ended with 0 violations; the antenna
+repair added 11 diodes on one net and then found none. A first start of the stage without the
+run rebuild (the buf_8 at the macro edge alone) read -0.466 ns on placement estimates for the
+same path and was stopped after routing; its routing was also clean of antenna faults.
+
+Sign-off on the result:
+
+::
+
+    PASS  antenna      1 of 1 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        48 of 48 items passed
+    PASS  clocks       25 of 25 items passed
+    PASS  drc          3 of 3 items passed, 3092 s
+    SIGNOFF PASS bev_compositor: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Setup +0.190 ns at ss in ``func`` (``u_out_arbiter.read_ptr[4]`` to ``count[2]``), hold
++0.104 ns at ff, register clock slew at tt 137 ps at most, the alpha SRAM's outputs at
+25.8 fF at most against 27.6 fF. ``lock`` reads "nothing was compared" because the clone has
+no lock folder beside it; the limits are those of ``signoff/bev_compositor.limits.toml``.
+
+Own checks on the same block (``scripts/own_checks.sh``):
+
+::
+
+    core_clk  ss_100C_1v60 sinks 12748  insertion 4.087 ns (limit 3.50)  skew 1.073 ns (limit 0.70)  FAIL
+    lane 2 ss_100C_1v60 flops  10  data minus PCLK min -0.244 max +0.218 ns  spread 0.462 ns (limit 0.80)  PASS
+    lane 3 ss_100C_1v60 flops  10  data minus PCLK min +0.071 max +0.545 ns  spread 0.474 ns (limit 0.80)  PASS
+    utilization 45.4% (cells 1226237 um2, macros 2560846 um2, core less keep-out 8334646 um2)
+    four_state: 7580 samples, 4 beats, 17 APB responses, 0 unknown
+    scan_shift: PASS 8 chains, 28960 bits checked over 5398 cycles
+    own checks: 4 passed, 1 failed
+
+Lanes 0 and 1 spread 0.556 and 0.562 ns at ss, every lane at most 0.164 ns at ff. The camera
+trees pass (0.365 ns of skew at most at ss); the core tree misses both limits at ss, as it did
+in runs 11 and 12, and passes at ff (1.567 and 0.397 ns).
+
+Hand-off views from the same database (``make handoff HANDOFF_JOBS=6`` and ``make
+handoff-check``, 215 s): GDS, LEF, netlist, pin order, both SDCs, three SPEFs, six timing
+views (each mode and corner in a session of its own) and the lane report; ``handoff checks:
+8 passed, 0 failed``.
+
 What is open
 ------------
 
-- Sign-off of release 1.2: SIGNOFF FAIL above.
-
-- The chain rebuild's two faults (above): repeaters by the driver in every case, and Ls
-  spread over several columns or taken from the global route.
+- The core clock tree: 4.087 ns of insertion and 1.073 ns of skew at ss against 3.5 and
+  0.7 ns (pending list). The block passes the sign-off command but is not signed off by the
+  project's rule while this own check fails.
+- The chain rebuild of the ECO rounds keeps its two faults (stacked Ls, old places without a
+  repeater by the driver); the last ECO's run rebuild took their place for the one path that
+  still failed, and a whole run with the rounds mended has not been made.
 - The cause of the chains in the flow: the placement repair, the long-net repeaters of
-  global routing and the ECO's splits each buffer the same nets. The seam weight path's
-  two crossings to the alpha store stay (the nibble mux sits by the alpha store's output
-  register), but with one repeater every 500 um they fit in the cycle.
-- The camera capture spread at ss: every capture input has one or two dlygate4sd3_1 hold
-  cells (about 1.16 ns each at ss), and the first ECO's round-3 database spread lanes 0, 2
-  and 3 by 0.813, 0.827 and 0.891 ns (0.21 to 0.26 ns at ff).
+  global routing and the ECO's splits each buffer the same nets.
+- The alpha store's read data registers stand 0.8 to 1.7 mm from the macro, where the
+  specification's budget puts them at its edge.
+- The capture flops still carry whole dlygate4sd3_1 hold cells; the last ECO evens the lanes
+  by delaying their early bits, not by removing those cells.
 - Clock nets on met1 and met2 at global routing (above).
-- The ECO needed four rounds and more: round 1's routing took four attempts, each stopped by
-  a pin without an access point.
+- The ECO rounds needed four routing attempts in round 1, each stopped by a pin without an
+  access point.

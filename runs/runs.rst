@@ -137,12 +137,14 @@ and ``rate``).
      - 0 routing, DRC and LVS clean without metal fill
      - 1.083 mm2 of cells (sign-off), 42.0%
    * - 13, release 1.2, whole run from a clean checkout (``r13_clean_run.rst``)
-     - f5876ea (RTL and flow)
-     - ECO round 4, stopped with the session; no sign-off (starts 13a and 13b stopped at the
-       tree stage and at global routing for RTL timing fixes)
-     - -1.100 (ECO's OpenRCX, flow SDC); -0.742 in ``func`` at ss
-     - 
-     - +0.113 (ff)
+     - f5876ea (RTL and flow to routing), 313e975 (ECO), 25e4c62 (last ECO)
+     - flow, ECO (first start stopped in round 4; second start six rounds), last ECO, GDS,
+       whole sign-off run and hand-off views: SIGNOFF PASS with 28 checks (the second ECO
+       alone gave SIGNOFF FAIL on antenna, electrical, slack and clocks); own check
+       ``clock_report`` fails
+     - +0.190
      - 0
-     - 0 after detailed routing
-     - 43.0% at global placement
+     - +0.104 (ff)
+     - 0
+     - 0 routing, DRC and LVS clean without metal fill
+     - 1.131 mm2 of cells (sign-off), 45.4%

@@ -8,29 +8,21 @@ sampling and alpha-weighted seams. The result leaves as a 64-bit valid/ready wri
 to the frame-store writer. The block is one flat level with nine
 `sky130_sram_2kbyte_1rw1r_32x512_8` macros and runs its core at 78 MHz.
 
-<img src="runs/r12_routed.png" alt="Routed layout of run 12" width="320">
+<img src="runs/r13_routed.png" alt="Routed layout of run 13" width="320">
 
 The block is **not signed off**. It is signed off only when the whole run gives SIGNOFF PASS
-and every own check of the project passes. The RTL of release 1.2 (commit f5876ea) has not
-been through sign-off: its whole run (run 13, `runs/r13_clean_run.rst`) was stopped in its
-fourth ECO round, where the flow's extraction read setup at -1.100 ns, and -0.742 ns at ss in
-`func` from unit 1's seam stage through the alpha store to its weight register, with a core
-tree pin and lane 3's PCLK mux input over 0.5 ns of slew. A second ECO on run 13's routed
-block, which rebuilds the buffer chains on those paths, gave SIGNOFF FAIL on antenna (one
-net), electrical and slack (three alpha SRAM outputs over their capacitance limit, setup
--0.322 ns on one of them) and clocks (4 register clock pins over 150 ps at tt), with the own
-clock and lane reports failing; it is recorded in the same file. The figures below are release
-1.1's, on the RTL before the repairs. Release 1.1's latest whole run from a clean
-checkout (run 12, `runs/r12_clean_run.rst`) gives SIGNOFF FAIL on one check, `electrical`,
-where two pins are over the SDC's 0.5 ns of slew at ss in both modes: `core_clk_arm9/A`
-(0.553 ns), at the far end of a core tree spine net that global routing took 600 um round the
-east column, and the `irq` output port at its load (0.501 ns), which the ECO does not repair.
-Setup (+0.080 ns at ss) and hold (+0.103 ns at ff) are met. Two own checks fail: the clock
-report, where the core tree reads 4.234 ns of insertion and 1.084 ns of skew at ss against
-3.5 and 0.7 ns, and the lane report, where lane 3's capture spreads 1.317 ns at ss against
-0.8 ns. Run 11, the previous whole run, failed `electrical` on 98 pins and `slack` by
-0.018 ns. Release 1.0 (run 9) passed the sign-off command, but its clock report failed with
-5.857 ns and 3.239 ns, so it was not signed off either.
+and every own check of the project passes. Release 1.2 (RTL of commit f5876ea) has a layout
+that passes the sign-off command: run 13 (`runs/r13_clean_run.rst`), through its ECO rounds
+and the last ECO of commit 25e4c62, gives SIGNOFF PASS with 28 checks, setup +0.190 ns at ss
+and hold +0.104 ns at ff. One own check fails: the clock report, where the core tree reads
+4.087 ns of insertion and 1.073 ns of skew at ss against 3.5 and 0.7 ns (`signoff/pending`).
+The lane report, the floorplan check, the four-state run on the final netlist and the scan
+shift pass, and every hand-off view was written and its eight checks passed. Run 13's
+whole flow was not run from one commit: the stages to routing ran on f5876ea, the ECO rounds
+on 313e975 (rounds 3 to 6 again from round 2's database) and the last ECO on 25e4c62, all on
+the RTL of f5876ea; a checkout of the current commit rebuilds the same stages, but has not
+been run from empty. Release 1.1's latest whole run (run 12) gave SIGNOFF FAIL on
+`electrical`; release 1.0 (run 9) passed the sign-off command with its clock report failing.
 
 ## Releases
 
@@ -54,8 +46,10 @@ Two RTL repairs, each with a bench run that failed before it and passes after it
   cycles at the shortest lines that the interface states (8, 16 and 24 pixels). Four
   pipelines had 8 entries and one pipeline 4. Run `rate` and the rate bench (`make rate`).
 
-The ECO also buffers an output port over its slew limit. Run 13 (`runs/r13_clean_run.rst`)
-is the whole run of this release; it did not reach sign-off (above).
+The ECO also buffers an output port over its slew limit, and a last ECO stage (`make
+eco_last`) follows its rounds with named repairs (specification, Clock tree, ECO). Run 13
+(`runs/r13_clean_run.rst`) is the whole run of this release: SIGNOFF PASS, with the own clock
+report failing (above).
 
 ### 1.1, commit f024681: not released
 
@@ -89,27 +83,25 @@ by the rule above either, although its README said so.
 
 ## Targets
 
-Figures come from run 12 (RTL of commit 49596bb, flow of commit f024681 from the tree stage
-on), the latest whole run of release 1.1 and the latest to reach sign-off, unless the row
-says otherwise. Run 13's stage figures for release 1.2 are in its record. "Run N" is a record
-in `runs/`.
+Figures come from run 13 (RTL of commit f5876ea, last ECO of commit 25e4c62), the latest
+whole run, of release 1.2, unless the row says otherwise. "Run N" is a record in `runs/`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core clock | 12.82 ns at ss, hold at ff | setup +0.080 ns at ss in `func` (`out_ready` to `u_out_arbiter.out_data[27]`); hold +0.103 ns at ff (run 11: -0.018 and +0.113 ns) | run 12, sign-off |
-| camera and host clocks | 13.468 ns, 20 ns | met at every corner in both modes | run 12, sign-off |
+| core clock | 12.82 ns at ss, hold at ff | setup +0.190 ns at ss in `func` (`u_out_arbiter.read_ptr[4]` to `count[2]`); hold +0.104 ns at ff (run 12: +0.080 and +0.103 ns) | run 13, sign-off |
+| camera and host clocks | 13.468 ns, 20 ns | met at every corner in both modes | run 13, sign-off |
 | throughput | at most 2.0 core cycles a pixel per unit | 2.0, and no beat gap over 4 cycles at the shortest full-rate lines (24, 16 and 8 pixels at one, two and four pipelines) on the RTL of f5876ea | `test=workload`, `test=rate`, `make rate` |
-| size | planned 38,000 cells | 88,857 cells from the flow's synthesis | run 12, sign-off |
-| outline | 1.6:1, long side west, 45% utilization | 2,375 x 3,800 um (9,025,000 um2), 42.0% after routing (run 9: 44.6%) | run 12, sign-off |
-| skew | core 0.7 ns, each PCLK 0.5 ns | **missed**: core 1.084 ns at ss, 0.402 ns at ff (tree stage 0.425 ns at ss; run 11: 0.898 and 0.306 ns); PCLK at most 0.406 ns at ss and 0.151 ns at ff | run 12 extracted, `scripts/clock_report.tcl` |
-| insertion delay | core 3.5 ns, PCLK 3.0 ns | **missed**: core 4.234 ns at ss, 1.597 ns at ff (tree stage 3.968 ns at ss; run 11: 4.051 and 1.531 ns); PCLK at most 2.702 ns | run 12 extracted |
-| camera capture spread | 0.8 ns per lane at ss and ff | **missed** on lane 3 at ss: 1.317 ns (0.389 ns at ff); lanes 0 to 2 at most 0.265 ns at ss, 0.021 ns at ff (run 11: 0.267 ns at most) | run 12, `scripts/lane_report.tcl` |
-| clock slew | 0.5 ns at ss on every pin, 150 ps at tt on register clock pins | **missed** at ss on one core tree pin, `core_clk_arm9/A` at 0.553 ns (run 11: 94 clock-net pins); met at tt, worst 140.0 ps | run 12, sign-off `electrical` and `clocks` |
-| signal slew | 0.5 ns at ss | **missed** on the `irq` output port, 0.501 ns at its load (run 11: 4 pins on two signal nets) | run 12, sign-off |
-| static IR drop | 3% per rail, 4 mW per SRAM added | 0.38% (VDD) and 0.39% (VSS), fed at the met5 strap ends on the west and east edges | run 12, sign-off |
-| power | | 130.8 mW on the workload at tt, 31.3 mW of it in the clock network (run 9: 115.8 mW) | run 12, sign-off |
+| size | planned 38,000 cells | 85,588 cells from the flow's synthesis; 82,871 without buffers and ties | run 13, sign-off |
+| outline | 1.6:1, long side west, 45% utilization | 2,375 x 3,800 um (9,025,000 um2), 45.4% after routing over the core less the keep-out | run 13, `floorplan` own check |
+| skew | core 0.7 ns, each PCLK 0.5 ns | **missed**: core 1.073 ns at ss, 0.397 ns at ff (run 12: 1.084 and 0.402 ns); PCLK at most 0.365 ns at ss and 0.149 ns at ff | run 13 extracted, `scripts/clock_report.tcl` |
+| insertion delay | core 3.5 ns, PCLK 3.0 ns | **missed**: core 4.087 ns at ss, 1.567 ns at ff (run 12: 4.234 and 1.597 ns); PCLK at most 2.548 ns | run 13 extracted |
+| camera capture spread | 0.8 ns per lane at ss and ff | met: at most 0.562 ns at ss (lane 1) and 0.164 ns at ff; lanes 2 and 3 read 0.827 and 0.890 ns at ss before the last ECO's delay cells | run 13, `scripts/lane_report.tcl` |
+| clock slew | 0.5 ns at ss on every pin, 150 ps at tt on register clock pins | met; worst register clock pin 137.4 ps at tt (179 ps before the last ECO) | run 13, sign-off `electrical` and `clocks` |
+| signal slew | 0.5 ns at ss | met; worst 0.424 ns at an SRAM address pin | run 13, sign-off |
+| static IR drop | 3% per rail, 4 mW per SRAM added | 0.39% (VDD) and 0.40% (VSS), fed at the met5 strap ends on the west and east edges | run 13, sign-off |
+| power | | 133.1 mW on the workload at tt (run 12: 130.8 mW) | run 13, sign-off |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 in control; the three survivors (the chroma load, the pix_retire reset and the clear of the walk's line count) are proved equivalent | `make function` and `make mutant-proofs` on the RTL of commit f5876ea |
-| scan | full scan, 8 chains stitched by location | 8 chains, 13,979 flops and 5 lockup latches, 28,480 bits flushed through the final netlist | run 12, `scripts/scan_shift.sh` |
+| scan | full scan, 8 chains stitched by location | 8 chains, 14,223 flops and 5 lockup latches, 28,960 bits flushed through the final netlist | run 13, `scripts/scan_shift.sh` |
 | coverage | 90% of lines and branches | 99.7% of lines, 99.3% of branches | `make test` |
 
 ## Build and test
@@ -162,7 +154,7 @@ runs alone on the machine the flow job set the time; the function job has grown 
 was not timed alone. Run 9's CI took 32 to 39 minutes
 with the jobs one after the other.
 
-`make place`, `make cts`, `make route`, `make eco` and `make final` carry the flow on, each
+`make place`, `make cts`, `make route`, `make eco`, `make eco_last` and `make final` carry the flow on, each
 stage kept while the hash of its inputs is unchanged. The hash also covers the RTL and SDC
 file names, which are absolute, so a checkout at another path builds every stage again. The ECO stage works on the routed
 block in rounds, each on parasitics extracted by OpenRCX with the kit's rules and cut
@@ -177,9 +169,14 @@ placed on the routed wire for a net with one load, a buf_8 for the far half of a
 loads, a repeater by the pin for an input port), repairs hold to 0.1 ns, and then removes
 delay cells that hold repair had stacked on paths with less than 0.3 ns of setup slack,
 where at least 0.25 ns of hold remains. It legalizes only new and resized cells and routes
-their nets again, each routing attempt in a session of its own. It never resizes, splits,
-twins or buffers a clock net: a clock pin over its limit is reported and left to the tree
-stage, where the fix belongs. Point `build/` at a scratch folder first if the checkout is
+their nets again, each routing attempt in a session of its own. It never resizes, twins or
+buffers a clock net with more than one load: such a pin over its limit is reported and left
+to the tree stage. The ECO keeps its result as `5_4_eco.odb`, and the last ECO stage
+(`flow/bev_compositor/eco_last.tcl`) makes one round of named repairs on it: runs of buffers
+on paths under 0.1 ns of setup slack rebuilt on a route clear of the macros, SRAM outputs over
+150 um of wire buffered at the macro edge, a buffer beside each pin with an antenna fault, a
+clkbuf_8 beside the driver of each clock net whose registers read over 0.14 ns of clock slew at tt, and a
+delay cell on the early bits of a lane whose capture spreads over 0.70 ns at ss. Point `build/` at a scratch folder first if the checkout is
 small.
 
 `make signoff` builds to GDS, runs the whole sign-off and then the project's own checks
