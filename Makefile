@@ -6,26 +6,30 @@ export TMPDIR := /tmp
 CONFIG := signoff/bev_compositor.toml
 OUT    := build/signoff
 
-.PHONY: test ci ci-flow signoff bad-inputs mutant-proofs handoff model-test function four-state rate early floorplan-check clean
+.PHONY: test ci ci-flow signoff bad-inputs mutant-proofs handoff model-test function four-state rate turn early floorplan-check clean
 
 # TESTS
-# The test command of the README: the model, the bench with its mutants, the four-state run,
-# and the rate bench of the result FIFO depths.
+# The test command of the README: the model, the bench with its mutants, coverage and planted
+# faults, the four-state run, the rate bench of the result FIFO depths and the round-robin bench.
 test:
-	scripts/run_tests.sh model-test function four-state rate
+	scripts/run_tests.sh model-test function four-state rate turn
 
 model-test:
 	python3 -m pytest -q model
 
 # SIGNOFF_CORES caps the command's simulations, which otherwise use every CPU that the make may use.
 function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES)) --out $(OUT)/function
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage,faults $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES)) --out $(OUT)/function
 
 four-state:
 	scripts/four_state.sh
 
 rate:
 	tests/rate/run.sh
+
+# The output arbiter's round robin under back-pressure, at its ports.
+turn:
+	tests/turn/run.sh
 
 # The three mutants that the bench cannot kill, each proved equal to the design by k-induction.
 mutant-proofs:

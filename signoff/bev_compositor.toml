@@ -10,6 +10,27 @@ gds = "build/flow/results/sky130hd/bev_compositor/base/6_final.gds"
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 
+# BENCHES
+
+# The round robin of the output arbiter under back-pressure, which the top-level testbench
+# leaves unchecked because the interface leaves the order between units free.
+[[extra_bench]]
+top = "bev_compositor_turn_tb"
+files = ["tests/turn/turn_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1", "+seed=2"]
+
+# FAULTS
+
+# The round-robin pointer moving in stalled cycles passes the top-level testbench and must fail
+# the round-robin bench. The coverage and mutants checks stop with an error on a failing run,
+# which is no catch, so the bench's own script is the test that must fail.
+[[fault]]
+name = "arbiter_turn_in_stall"
+patch = "tests/faults/arbiter_turn_in_stall.patch"
+command = "tests/turn/run.sh"
+says = "round robin: beat"
+
 # MODES
 
 [[mode]]

@@ -111,13 +111,32 @@ The test command is
     make test
 
 It runs the reference model's checks, the sign-off command's function checks (lock,
-design, bench, mutants and coverage), the four-state run on the RTL and the rate bench of
-the result FIFO depths (`make rate`), and ends with one count line. The sign-off command's
+design, bench, mutants, coverage and the planted faults), the four-state run on the RTL, the
+rate bench of the result FIFO depths (`make rate`) and the round-robin bench (`make turn`),
+and ends with one count line. The sign-off command's
 bench builds the default configuration (one reciprocal pipeline) only. The `seam_stall`,
 `seam_corners` and `rate` runs also pass at two and four pipelines, in copies of the
 checkout whose `RECIP_PIPES` default is edited by hand (`signoff run ... --only bench`);
 CI does not run them so.
 `SIGNOFF_CORES=N` limits the sign-off command's simulations to N CPUs.
+
+The interface leaves the order of beats between units free, so the top-level testbench,
+which is locked, checks each unit's beats in their own order only, and a fault that moves
+the output arbiter's round-robin pointer in stalled cycles passes all of its runs. The
+round-robin bench `tests/turn/turn_tb.sv` holds the arbiter to the specification's rule
+(Units: out_arbiter): on the rate case of the build's reciprocal pipelines, with out_ready
+low until every unit has read all its rows and filled its queue, then high in half of the
+cycles at random, each of the next 256 beats must come from the unit after the one before
+it; every beat is also checked against the case. `make turn` builds it with Verilator and
+runs seeds 1 and 2. The sign-off command runs it as an extra bench in its coverage and
+mutants checks (not at a release, where the locked bench alone binds, and not in its bench
+check), and its faults check plants that arbiter fault
+(`tests/faults/arbiter_turn_in_stall.patch`) in a copy of the project and requires `make
+turn`'s script to fail with a round-robin miss. At one, two and four pipelines (copies with
+the `RECIP_PIPES` default edited by hand) both seeds pass, and the fault fails seeds 1 to 3
+at one pipeline. The bench checks the rotation only while all four units have a beat; how
+the grant skips a unit without one, and the turn of a held seam head, are not checked at
+the ports.
 
 CI (`.ci/run`) installs what it uses and then runs two jobs side by side, each with its own
 log in `build/ci/`. The function job (`function.log`) runs `make test` and then `make
@@ -235,7 +254,7 @@ The project needs these installed tools, read in place:
 | `rtl/` | SystemVerilog, one module per file, top `bev_compositor` |
 | `model/` | bit-exact reference model of the datapath |
 | `tb/` | self-checking top-level testbench |
-| `tests/` | case generator and its generated cases, the four-state bench |
+| `tests/` | case generator and its generated cases, the four-state bench, the rate and round-robin benches, the planted faults |
 | `flow/` | flow library, block scripts and constraints by mode |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration and the locked limits |
