@@ -168,10 +168,11 @@ at least three. On commit 1ffdb01, with
 job 19 minutes 17 seconds); on commit 6d7ef41, alone, in 18 minutes 12 seconds (function
 job 12 minutes 8 seconds, flow job 18 minutes 8 seconds); on commit 445a110, with 3 and later
 7 CPUs beside run 13's ECO, in 34 minutes 56 seconds (function job, now with the rate bench
-and three mutant proofs, 34 minutes 56 seconds; flow job 27 minutes 49 seconds). In the earlier
-runs alone on the machine the flow job set the time; the function job has grown since, and
-was not timed alone. Run 9's CI took 32 to 39 minutes
-with the jobs one after the other.
+and three mutant proofs, 34 minutes 56 seconds; flow job 27 minutes 49 seconds); on commit
+275a9e2, alone on the machine with an empty HOME, in 21 minutes 37 seconds (function job,
+now with the round-robin bench and the faults check, on 7 CPUs, 21 minutes 37 seconds; flow
+job 19 minutes 54 seconds). Run 9's CI took 32 to 39 minutes with the jobs one after the
+other.
 
 `make place`, `make cts`, `make route`, `make eco`, `make eco_last` and `make final` carry the flow on, each
 stage kept while the hash of its inputs is unchanged. The hash also covers the RTL and SDC
